@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who
+worked concrete cases through it by hand. A second reading of the plan and the requirements
+added four cases (R1 to R4 below). Each row gives the failing case, its severity, what the
+design does about it, and the bench run, assertion or flow run that covers it. Bench runs are
+named by their ``+test=`` plusarg in ``tb/merge_engine_tb.sv``.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After the last tile of a stripe the row engine waits for an F1 that never comes, so
+       the last tile's inverse pass never runs and its blocks stay inside the partition.
+     - high
+     - New partition input ``feed_last_tile``. After that tile's FN the sequencer runs an
+       idle pass, the inverse pass and one more idle pass without waiting for feed beats.
+     - ``image_end``: last stripe of an image, then ``ingress_tvalid`` held low, and every
+       block is checked out.
+   * - 2
+     - With registers on both sides of the feed boundary, up to three beats are still in
+       flight when the partition stops, and a single input register loses them.
+     - high
+     - Eight-entry feed FIFO behind the pin registers; ``feed_ready`` is high only while at
+       least four entries are free.
+     - ``backpressure_sweep`` (egress back-pressure starting at every cycle offset of a
+       pass, ingress continuous across the F1 to I change); FIFO overflow assertion.
+   * - 3
+     - The column engine writes q in bit-reversed order within each group of 16, so a gap
+       that is not a multiple of 16 lets a q write and an inverse read meet in one bank.
+     - high
+     - The gap G is a multiple of 16 and the bank bit is its lowest set bit (bit 4 or
+       above); G is checked at elaboration.
+     - Assertion in every SRAM wrapper that a bank never gets a read and a write in one
+       cycle, on in every bench run.
+   * - 4
+     - The q path is longer than the window path, so inverse passes overrun the transpose
+       bank that the column engine is reading.
+     - medium
+     - Passes start at the row-engine input; the window path and the q read are issued
+       early by their own latencies.
+     - The SRAM wrapper assertion on the transpose banks in ``mixed`` and ``workload``,
+       which mix every pass kind.
+   * - 5
+     - A reset of one domain alone breaks the egress handshake (valid falls without a
+       transfer) or lets the tail of a cut block out without its marks.
+     - medium
+     - The ISP sees only whole blocks. After a core reset alone the read side sends what is
+       left of the cut block and fills the rest with filler beats; after an ISP reset alone
+       the FIFO is emptied and beats are discarded up to the next block start.
+     - ``core_reset`` and ``isp_reset``, each with ``egress_tready`` held low at the reset
+       and an access in the first cycle after it ends.
+   * - 6
+     - Synchronous resets let the ports complete handshakes for up to three edges after
+       the reset pin falls.
+     - medium
+     - Reset synchronizers assert asynchronously (two DFFASRHQNx1 per domain, outside the
+       scan chains) and gate ``ingress_tready`` and ``egress_tvalid``.
+     - ``reset_phases``: each reset asserted at every phase of a beat, with a port
+       assertion that no handshake completes while its reset pin is low.
+   * - 7
+     - Forcing a rejected frame's exponent to zero is wrong if the code is signed, and an
+       unread reject bit is removed by synthesis.
+     - low
+     - The exponent code is unsigned and 0 is its smallest value; the base carries the
+       reject bit through the pin register and the feed FIFO with a keep attribute.
+     - The ECO bench (reject on a middle and on the last frame against stored sums of small
+       and large exponent), written with the ECO revision.
+
+Budget notes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Note
+     - Where it is watched
+   * - The accumulator's write-back cycle (aligning shift, add, SRAM write data) is tighter
+       than its read cycle.
+     - Named in the partition's placement records in ``runs/``.
+   * - Static drop is shared 0.6% to the partition and 2.4% to the top.
+     - The locked limits of each level.
+   * - The row-engine-to-q-write latency must stay under two passes less the gap.
+     - Elaboration check of the G rule in the partition, and the latency table in
+       ``doc/spec.rst``.
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - R1
+     - A core-only reset clears the write pointer; if the pointer reaches the ISP domain
+       before the reset indication, the read side sees data in an empty FIFO and sends a
+       stale beat and a false block.
+     - high
+     - Neither pointer is cleared by a reset of one domain alone, so no Gray pointer jumps.
+       The pointers clear only while both domains are in reset.
+     - ``core_reset`` and the egress FIFO unit bench, which shifts the clock phases around
+       the reset.
+   * - R2
+     - After a core-only reset the engine cannot tell where the stripe stands, places every
+       later block wrongly and marks the last tile late.
+     - high
+     - Configuration beats carry a stripe-start bit. After a core reset tile beats are
+       discarded until a stripe-start beat opens a new stripe.
+     - ``core_reset`` and ``config_errors``.
+   * - R3
+     - The next stripe's configuration arrives while the last tile of the current stripe
+       is still in the partition, so an end-of-stripe test against a live height register
+       misses the end.
+     - medium
+     - ``feed_last_tile`` travels with the tile and comes back as ``merged_last_tile``; the
+       overlap-add ends the stripe on it and takes the width from a two-entry queue.
+     - ``config_errors`` (stripes of different heights back to back).
+   * - R4
+     - The top's static drop check has no load figure for the four partitions.
+     - medium
+     - The command's default for a hardened block is the power of that block's own run; the
+       top straps are sized for four partitions plus the line buffers.
+     - The top's static drop run (not run yet).

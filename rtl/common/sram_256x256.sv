@@ -1,0 +1,42 @@
+// Single-port 256 x 256 SRAM with separate read and write requests and a read holding register.
+module sram_256x256 (
+  input  logic        clk,
+  input  logic        rd_req,
+  input  logic [7:0]  rd_addr,
+  input  logic        wr_req,
+  input  logic [7:0]  wr_addr,
+  input  logic [255:0] wr_data,
+  output logic [255:0] rd_data,       // valid in the cycle after rd_req only
+  output logic [255:0] rd_hold        // rd_data captured, kept until the next read returns
+);
+
+  logic        read_done;
+  logic [7:0]  addr;
+
+  assign addr = wr_req ? wr_addr : rd_addr;
+
+  fakeram7_256x256 u_ram (
+    .clk     (clk),
+    .ce_in   (rd_req | wr_req),
+    .we_in   (wr_req),
+    .addr_in (addr),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+  // HOLDING REGISTER
+  always_ff @(posedge clk) begin
+    read_done <= rd_req;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      rd_hold <= rd_data;
+    end
+  end
+
+  // ONE REQUEST PER CYCLE
+  assert property (@(posedge clk) !(rd_req && wr_req))
+    else $error("sram_256x256: read and write requested in one cycle");
+
+endmodule
