@@ -356,11 +356,12 @@ four transfers.
      - Sender must
      - Receiver must
    * - feed (top to partition)
-     - send only while it has seen ``feed_ready`` high. Counting from the first cycle in which
-       ``feed_ready`` is low at the partition pins, drive ``feed_valid`` high in at most 4
-       cycles until ``feed_ready`` is high again.
+     - drive ``feed_valid`` high in cycle y only if ``feed_ready`` was high at the partition
+       pins in cycle y - 2 (the top launches a beat from its registered copy of
+       ``feed_ready``). So at most 2 beats arrive from the first cycle in which
+       ``feed_ready`` is low at the pins.
      - raise ``feed_ready`` only while at least 4 of the 8 feed buffer entries are free,
-       counting the beats already in its pin register, so that those 4 beats always fit.
+       counting the beat in its pin register, so that every beat of one round trip fits.
    * - merged (partition to top)
      - counting from the first cycle in which ``merged_ready`` is low at the partition pins,
        drive ``merged_valid`` high in at most 4 cycles until ``merged_ready`` is high again.

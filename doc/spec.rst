@@ -222,45 +222,49 @@ exactly G enabled cycles later than the q write of the same position, with these
 - G is larger than 9, the largest reorder distance within a group, so each bin is written
   before it is read.
 - 256 + L_ROW + L_Q + L_QREAD + G = 512, where L_Q is the latency from the column-engine
-  input to the q write and L_QREAD the latency from the q read to the row-engine input. The
-  q read side is padded with a short delay line to make G exactly a multiple of 16.
+  input to the q write and L_QREAD the latency from the q read to the row-engine input. Any
+  remainder is padded on the q write side, after the divider, because padding on the read
+  side would move the q read ahead of the feed pop.
 
 The RTL derives these values as constants and stops elaboration if a rule fails. Any
-latency added during timing closure is taken from G. The first estimate is below.
+latency added during timing closure is taken from G. The built values are below.
 
 .. list-table::
    :header-rows: 1
 
    * - Term
      - Made of
-     - Estimate (cycles)
+     - Cycles
    * - L_ROW
-     - row engine (L_FFT = 24) and the transpose write register
-     - 25
+     - row engine (L_FFT = 24)
+     - 24
    * - L_Q
-     - column engine (24), magnitude and power (L_MAG = 12), accumulator read and add (2),
-       divider (L_DIV = 12), q write register
-     - 51
+     - transpose read and its register (2), column engine (24), magnitude and power
+       (L_MAG = 12), accumulator read, compare and add (3), divider input register and
+       divider (L_DIV = 12)
+     - 53
    * - L_QREAD
-     - SRAM read, holding register, pipeline across the partition, conjugation
-     - 5
-   * - G before padding
-     - 512 - 256 - 25 - 51 - 5
-     - 175
+     - SRAM read, holding register and the q register where q crosses the partition
+     - 3
    * - G
-     - padded down to a multiple of 16
-     - 160 (QB = 5)
+     - 512 - 256 - 24 - 53 - 3, a multiple of 16 with no padding
+     - 176 (QB = 4)
+
+From a row-engine input to the q write of the same bin takes 24 + 256 + 53 = 333 cycles,
+against the bound of 512 - 176 = 336.
 
 End of a stripe and the first tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top marks the last tile of a stripe on ``feed_last_tile``. After that tile's FN the row
-engine runs an idle pass in place of the missing F1, then I of the last tile, then one more
-idle pass so that the column engine can finish that I pass. The first tile of a run, after a
+engine runs an idle pass in place of the missing F1, then I of the last tile, then two more
+idle passes. The first lets the column engine start that I pass, and the second covers the
+54 cycles by which the column engine trails the row engine, so that the last merged sample
+leaves before the sequencer waits for the next tile. The first tile of a run, after a
 reset or after a stripe has ended, gets an idle pass in place of its I pass. Idle passes write
 nothing and produce no merged output.
 
-A stripe therefore costs three passes (768 cycles) more than its tiles.
+A stripe therefore costs four passes (1,024 cycles) more than its tiles.
 
 Configuration is sampled at the first beat of each tile and travels with the tile through the
 feed buffer and the pass tags.
@@ -285,8 +289,9 @@ Feed buffer
 
 The feed boundary is registered on both sides, so ready and data make a round trip of
 several cycles. The feed buffer has eight entries, and ``feed_ready`` is high only while at
-least four of them are free, counting the beat in the pin register. The top may send up to
-four beats after ``feed_ready`` falls, and these land in the free entries. The exact rule is
+least four of them are free, counting the beat in the pin register. The top launches a beat
+only from its registered copy of ``feed_ready``, so at most two beats arrive after
+``feed_ready`` falls at the pins, and these land in the free entries. The exact rule is
 in ``doc/interface.rst``.
 
 

@@ -36,7 +36,7 @@ module sram_256x256 (
   end
 
   // ONE REQUEST PER CYCLE
-  assert property (@(posedge clk) !(rd_req && wr_req))
+  assert property (@(posedge clk) !(rd_req === 1'b1 && wr_req === 1'b1))
     else $error("sram_256x256: read and write requested in one cycle");
 
 endmodule
