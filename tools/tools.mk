@@ -1,0 +1,23 @@
+# SYNTHESIS
+# Slow corner, RVT first so that flops and clock cells stay RVT, LVT where timing needs it.
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VT = RVT LVT
+SYNTH_THREADS = 4
+SYNTH_EFFORT = high
+SYNTH_VERSION := $(shell gatesyn --version)
+
+# LAYOUT
+LAYOUT_TOOL = laypnr -exit
+LAYOUT_VERSION := $(shell laypnr -version)
+
+# SIMULATION
+SIM = poppy
+SIM_VERSION := $(shell poppy --version)
+
+# EQUIVALENCE
+EQCHECK = tools/eqcheck.sh
+EQCHECK_BUDGET_S = 1800
+EQCHECK_VERSION := $(shell eqcheck --version)
+
+# Files that every stage run by these tools depends on
+TOOLS_FILES = tools/tools.mk tools/synth.tcl tools/eqcheck.sh tools/eqcheck_job.yaml tools/drop_outputs.py
