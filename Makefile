@@ -1,0 +1,184 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+PLANE = merge_plane
+TOP = merge_engine
+BUILD = build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+SIGNOFF = signoff
+
+# build/ is a link to a cache folder outside the checkout
+BUILD_CACHE ?= $(HOME)/.cache/merge_engine/build
+ifeq ($(wildcard $(BUILD)/.),)
+  $(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD_CACHE) && ln -s $(BUILD_CACHE) $(BUILD); fi)
+endif
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Its stamp holds
+# the sha256 of each input and the stage's settings, and is rewritten only when they differ,
+# so make sees it as newer than the stage's outputs exactly then. Give a stage's inputs as
+# prerequisites of $(call stamp,NAME) and its settings in STAGE_SETTINGS.
+stamp = $(BUILD)/stamps/$(1).sha256
+
+# Sub-makes that run side by side may hash one stamp at once, so each writes its own file.
+$(BUILD)/stamps/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { echo '$(STAGE_SETTINGS)'; sha256sum $(filter-out FORCE,$^) /dev/null; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# RTL
+# The files of each level are those of its design description, in its order, patterns expanded.
+design_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' $(1))
+ifneq ($(wildcard designs/$(PLANE).json),)
+  PLANE_RTL := $(call design_files,designs/$(PLANE).json)
+else
+  PLANE_RTL := rtl/common/merge_pkg.sv $(filter-out %/merge_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/plane/*.sv)
+endif
+ifneq ($(wildcard designs/$(TOP).json),)
+  TOP_RTL := $(call design_files,designs/$(TOP).json)
+else
+  TOP_RTL := $(PLANE_RTL) $(wildcard rtl/top/*.sv)
+endif
+
+# MACROS
+PLANE_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeram7_256x32.lib $(ASAP7)/lib/NLDM/fakeram_256x64.lib
+PLANE_VIEW_SLOW = $(BUILD)/$(PLANE)/layout/views/$(PLANE)_ss.lib
+TOP_MACRO_LIBS = $(ASAP7)/lib/NLDM/fakeram7_256x256.lib $(PLANE_VIEW_SLOW)
+
+# SYNTHESIS
+# The top is built with the partition as a black box, timed by the slow view of the placed
+# partition.
+PLANE_SDC = constraints/$(PLANE).sdc
+TOP_SDC = constraints/$(TOP).sdc
+PLANE_SYNTH_DIR = $(BUILD)/$(PLANE)/synth
+TOP_SYNTH_DIR = $(BUILD)/$(TOP)/synth
+PLANE_SYNTH := $(PLANE_SYNTH_DIR)/$(PLANE).v
+TOP_SYNTH := $(TOP_SYNTH_DIR)/$(TOP).v
+PLANE_SYNTH_ARGS = top $(PLANE) sdc $(PLANE_SDC) macro_libs "$(PLANE_MACRO_LIBS)"
+TOP_SYNTH_ARGS = top $(TOP) sdc $(TOP_SDC) macro_libs "$(TOP_MACRO_LIBS)" blackbox $(PLANE)
+SYNTH_ARGS = vt "$(SYNTH_VT)" threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT)
+
+.PHONY: synth synth-plane synth-top
+synth: synth-plane synth-top
+synth-plane: $(PLANE_SYNTH)
+synth-top: $(TOP_SYNTH)
+
+$(call stamp,synth-$(PLANE)): $(PLANE_RTL) $(PLANE_SDC) $(PLANE_MACRO_LIBS) $(TOOLS_FILES)
+$(call stamp,synth-$(PLANE)): STAGE_SETTINGS = $(SYNTH_VERSION) $(PLANE_SYNTH_ARGS) $(SYNTH_ARGS)
+$(PLANE_SYNTH): $(call stamp,synth-$(PLANE))
+	mkdir -p $(@D)
+	printf '%s\n' $(PLANE_RTL) > $(@D)/files.f
+	$(SYNTH) $(PLANE_SYNTH_ARGS) $(SYNTH_ARGS) out $(@D) files $(@D)/files.f > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|Warning' $(@D)/synth.log || true
+
+$(call stamp,synth-$(TOP)): $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOOLS_FILES)
+$(call stamp,synth-$(TOP)): STAGE_SETTINGS = $(SYNTH_VERSION) $(TOP_SYNTH_ARGS) $(SYNTH_ARGS)
+$(TOP_SYNTH): $(call stamp,synth-$(TOP))
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) > $(@D)/files.f
+	$(SYNTH) $(TOP_SYNTH_ARGS) $(SYNTH_ARGS) out $(@D) files $(@D)/files.f > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|Warning' $(@D)/synth.log || true
+
+# LAYOUT
+# The layout's stages, with the targets plane-place (through global placement), plane-check
+# (floorplan and scan targets), plane-final and top-final (to GDS and views)
+-include flow/plane.mk flow/top.mk
+PLANE_DIR ?= $(BUILD)/$(PLANE)/layout
+PLANE_PLACED_DEF ?= $(PLANE_DIR)/5_place.def
+PLANE_PLACED_V ?= $(PLANE_DIR)/5_place.v
+
+# EQUIVALENCE
+# A netlist against the RTL, with scan_en held at 0 and the scan outputs left out.
+PLANE_EQCHECK_ARGS = --budget $(EQCHECK_BUDGET_S) $(foreach lib,$(PLANE_MACRO_LIBS),--lib $(lib))
+TOP_EQCHECK_ARGS = --budget $(EQCHECK_BUDGET_S) --clock clk_core --clock clk_isp --blackbox $(PLANE) \
+  $(foreach lib,$(ASAP7)/lib/NLDM/fakeram7_256x256.lib,--lib $(lib))
+
+.PHONY: eqcheck-synth eqcheck-place
+eqcheck-synth: $(BUILD)/eqcheck/$(PLANE)-synth/passed $(BUILD)/eqcheck/$(TOP)-synth/passed
+eqcheck-place: $(BUILD)/eqcheck/$(PLANE)-place/passed
+
+$(call stamp,eqcheck-$(PLANE)-synth): $(PLANE_SYNTH) $(PLANE_RTL) $(TOOLS_FILES)
+$(call stamp,eqcheck-$(PLANE)-synth): STAGE_SETTINGS = $(EQCHECK_VERSION) $(PLANE_EQCHECK_ARGS)
+$(BUILD)/eqcheck/$(PLANE)-synth/passed: $(call stamp,eqcheck-$(PLANE)-synth)
+	$(EQCHECK) $(PLANE) $(PLANE_SYNTH) $(PLANE_SYNTH_DIR)/stages $(PLANE_SYNTH_DIR)/files.f $(@D) $(PLANE_EQCHECK_ARGS)
+	touch $@
+
+$(call stamp,eqcheck-$(TOP)-synth): $(TOP_SYNTH) $(TOP_RTL) $(TOOLS_FILES)
+$(call stamp,eqcheck-$(TOP)-synth): STAGE_SETTINGS = $(EQCHECK_VERSION) $(TOP_EQCHECK_ARGS)
+$(BUILD)/eqcheck/$(TOP)-synth/passed: $(call stamp,eqcheck-$(TOP)-synth)
+	$(EQCHECK) $(TOP) $(TOP_SYNTH) $(TOP_SYNTH_DIR)/stages $(TOP_SYNTH_DIR)/files.f $(@D) $(TOP_EQCHECK_ARGS)
+	touch $@
+
+$(call stamp,eqcheck-$(PLANE)-place): $(PLANE_PLACED_V) $(PLANE_SYNTH) $(PLANE_RTL) $(TOOLS_FILES)
+$(call stamp,eqcheck-$(PLANE)-place): STAGE_SETTINGS = $(EQCHECK_VERSION) $(PLANE_EQCHECK_ARGS)
+$(BUILD)/eqcheck/$(PLANE)-place/passed: $(call stamp,eqcheck-$(PLANE)-place)
+	$(EQCHECK) $(PLANE) $(PLANE_PLACED_V) $(PLANE_SYNTH_DIR)/stages $(PLANE_SYNTH_DIR)/files.f $(@D) $(PLANE_EQCHECK_ARGS)
+	touch $@
+
+# BENCH
+.PHONY: bench
+bench:
+	$(SIGNOFF) run signoff/$(PLANE).toml --only design,bench --out $(BUILD)/bench/$(PLANE)
+	$(SIGNOFF) run signoff/$(TOP).toml --only design,bench --out $(BUILD)/bench/$(TOP)
+
+# CI
+# Every landing: the benches, the partition through global placement and its proof against
+# the RTL, each level's constraints on its placed or synthesized design (the top timed by the
+# placed partition's view), the floorplan and scan targets, and the model's own tests. Each
+# step prints its time.
+CI = $(BUILD)/ci
+took = echo "$@: $$SECONDS s"
+
+.PHONY: ci ci-bench-plane ci-bench-top ci-place ci-eqcheck ci-early-plane ci-early-top ci-targets ci-model
+ci: ci-bench-plane ci-bench-top ci-eqcheck ci-early-plane ci-early-top ci-targets ci-model
+
+ci-bench-plane:
+	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --only lock,design,bench --out $(CI)/$(PLANE)-bench; $(took)
+
+ci-bench-top:
+	SECONDS=0; $(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(CI)/$(TOP)-bench; $(took)
+
+ci-place:
+	SECONDS=0; $(MAKE) --no-print-directory plane-place; $(took)
+
+ci-eqcheck: ci-place
+	SECONDS=0; $(MAKE) --no-print-directory eqcheck-place; $(took)
+
+ci-early-plane: ci-place
+	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --early $(PLANE_PLACED_DEF) --out $(CI)/$(PLANE)-early; $(took)
+
+ci-early-top: ci-place
+	SECONDS=0; $(MAKE) --no-print-directory plane-views synth-top && $(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH) --out $(CI)/$(TOP)-early; $(took)
+
+ci-targets: ci-place
+	SECONDS=0; $(MAKE) --no-print-directory plane-check; $(took)
+
+ci-model:
+	SECONDS=0; python3 -m pytest -q model; $(took)
+
+# SIGN-OFF
+# Outside CI: every level from a clean checkout to GDS, the sign-off command on each, then the
+# project's own checks, which the other makefiles add to SIGNOFF_CHECKS.
+.PHONY: signoff signoff-plane signoff-top
+signoff: signoff-top $(SIGNOFF_CHECKS)
+
+signoff-plane: plane-final
+	$(SIGNOFF) run signoff/$(PLANE).toml
+
+signoff-top: signoff-plane top-final
+	$(SIGNOFF) run signoff/$(TOP).toml
+
+.PHONY: clean
+clean:
+	rm -rf $(PLANE_SYNTH_DIR) $(TOP_SYNTH_DIR) $(BUILD)/eqcheck $(BUILD)/stamps $(CI) $(BUILD)/bench

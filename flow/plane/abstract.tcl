@@ -1,0 +1,20 @@
+set_thread_count 4
+
+# One corner per session, so that every arc of the model is that corner's own
+read_db $::env(INPUT_DB)
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# The SDC is read without its driving cell (SDC_NO_DRIVERS), because the top times the
+# partition's inputs with its own drivers.
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name merge_plane $::env(OUTPUT_LIB)
+
+# M1 to M5 are closed over the whole partition; the top routes across it on M6 and M7.
+if {[info exists ::env(OUTPUT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
+}

@@ -1,0 +1,91 @@
+include = "signoff/merge_engine.limits.toml"
+design = "designs/merge_engine.json"
+
+[files]
+synth = "build/merge_engine/synth/merge_engine.v"
+def = "build/merge_engine/layout/final.def"
+gds = "build/merge_engine/layout/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/merge_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/merge_engine.sdc"]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains end at the ports in every mode, so they keep the budgets of their clock's interface.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "merge_plane"
+lef = "build/merge_plane/layout/views/merge_plane.lef"
+gds = "build/merge_plane/layout/final.gds"
+lib = { slow = "build/merge_plane/layout/views/merge_plane_ss.lib", typical = "build/merge_plane/layout/views/merge_plane_tt.lib", fast = "build/merge_plane/layout/views/merge_plane_ff.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_isp_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_isp_n"]
+modes = ["shift"]
+reason = "the reset synchronizers are outside the scan chains, so shift keeps their structure"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.wr_gray", "u_egress_fifo.rd_gray"]
+reason = "Gray pointers of the egress FIFO, one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "isp_rst_n"]
+reason = "each domain's synchronized reset, seen by the other side of the egress FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress_fifo.g_entry*.value"]
+reason = "FIFO words, read on clk_isp only behind the synchronized write pointer"
+
+# PORTS WITHOUT LOGIC
+[[allow]]
+what = "unread_input"
+names = ["ingress_tlast", "ingress_tuser[1]"]
+reason = "the engine counts the beats of each frame and tile, so frame ends and starts are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["egress_tdata[14]", "egress_tdata[15]", "egress_tdata[30]", "egress_tdata[31]", "egress_tdata[46]", "egress_tdata[47]", "egress_tdata[62]", "egress_tdata[63]"]
+reason = "each 16-bit lane carries an unsigned 14-bit sample, so its two upper bits are 0"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped to scan flops and stitched into the chains after global placement"
