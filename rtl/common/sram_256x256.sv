@@ -1,6 +1,7 @@
 // Single-port 256 x 256 SRAM with separate read and write requests and a read holding register.
 module sram_256x256 (
   input  logic        clk,
+  input  logic        test_enable,   // scan shift: holding register clock on
   input  logic        rd_req,
   input  logic [7:0]  rd_addr,
   input  logic        wr_req,
@@ -29,10 +30,18 @@ module sram_256x256 (
     read_done <= rd_req;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rd_hold <= rd_data;
-    end
+  // The 256-bit holding register is clock gated rather than given a load mux per bit.
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    rd_hold <= rd_data;
   end
 
   // ONE REQUEST PER CYCLE
