@@ -13,6 +13,10 @@ LAYOUT_VERSION := $(shell laypnr -version)
 # SIMULATION
 SIM = poppy
 SIM_VERSION := $(shell poppy --version)
+# A four-state run, compiled and run at once; {files} is an option file, {top} the bench
+SIM_CHECK_ARGS = sim -f {files} --top {top} --timescale 1ns/1ps --threads 4
+# Netlists with the kit's cell models run without their timing
+SIM_NETLIST_ARGS = -nospecify
 
 # EQUIVALENCE
 EQCHECK = tools/eqcheck.sh
