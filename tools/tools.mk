@@ -19,9 +19,9 @@ SIM_CHECK_ARGS = sim -f {files} --top {top} --timescale 1ns/1ps --threads 4
 SIM_NETLIST_ARGS = -nospecify
 
 # EQUIVALENCE
-EQCHECK = tools/eqcheck.sh
-EQCHECK_BUDGET_S = 1800
-EQCHECK_VERSION := $(shell eqcheck --version)
+EQUIV = tools/eqcheck.sh
+EQUIV_BUDGET_S = 1800
+EQUIV_VERSION := $(shell eqcheck --version)
 
 # Files that every stage run by these tools depends on
 TOOLS_FILES = tools/tools.mk tools/synth.tcl tools/eqcheck.sh tools/eqcheck_job.yaml tools/drop_outputs.py

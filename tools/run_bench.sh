@@ -1,6 +1,6 @@
 #!/bin/bash
-# Usage: tests/run_bench.sh [RUN ...]              every run of the design's bench in Verilator, or those named
-#        tests/run_bench.sh --four-state [RUN]     one run in four states (default mixed_bursts)
+# Usage: tools/run_bench.sh [RUN ...]              every run of the design's bench in Verilator, or those named
+#        tools/run_bench.sh --four-state [RUN]     one run in four states (default mixed_bursts)
 # DESIGN_FILES replaces the RTL list (a netlist, say); DESIGN_JSON picks another design file.
 set -u
 cd "$(dirname "$0")/.."
