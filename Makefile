@@ -102,30 +102,30 @@ PLANE_PLACED_V ?= $(PLANE_DIR)/5_place.v
 
 # EQUIVALENCE
 # A netlist against the RTL, with scan_en held at 0 and the scan outputs left out.
-PLANE_EQCHECK_ARGS = --budget $(EQCHECK_BUDGET_S) $(foreach lib,$(PLANE_MACRO_LIBS),--lib $(lib))
-TOP_EQCHECK_ARGS = --budget $(EQCHECK_BUDGET_S) --clock clk_core --clock clk_isp --blackbox $(PLANE) \
+PLANE_EQUIV_ARGS = --budget $(EQUIV_BUDGET_S) $(foreach lib,$(PLANE_MACRO_LIBS),--lib $(lib))
+TOP_EQUIV_ARGS = --budget $(EQUIV_BUDGET_S) --clock clk_core --clock clk_isp --blackbox $(PLANE) \
   $(foreach lib,$(ASAP7)/lib/NLDM/fakeram7_256x256.lib,--lib $(lib))
 
-.PHONY: eqcheck-synth eqcheck-place
-eqcheck-synth: $(BUILD)/eqcheck/$(PLANE)-synth/passed $(BUILD)/eqcheck/$(TOP)-synth/passed
-eqcheck-place: $(BUILD)/eqcheck/$(PLANE)-place/passed
+.PHONY: equiv-synth equiv-place
+equiv-synth: $(BUILD)/equiv/$(PLANE)-synth/passed $(BUILD)/equiv/$(TOP)-synth/passed
+equiv-place: $(BUILD)/equiv/$(PLANE)-place/passed
 
-$(call stamp,eqcheck-$(PLANE)-synth): $(PLANE_SYNTH) $(PLANE_RTL) $(TOOLS_FILES)
-$(call stamp,eqcheck-$(PLANE)-synth): STAGE_SETTINGS = $(EQCHECK_VERSION) $(PLANE_EQCHECK_ARGS)
-$(BUILD)/eqcheck/$(PLANE)-synth/passed: $(call stamp,eqcheck-$(PLANE)-synth)
-	$(EQCHECK) $(PLANE) $(PLANE_SYNTH) $(PLANE_SYNTH_DIR)/stages $(PLANE_SYNTH_DIR)/files.f $(@D) $(PLANE_EQCHECK_ARGS)
+$(call stamp,equiv-$(PLANE)-synth): $(PLANE_SYNTH) $(PLANE_RTL) $(TOOLS_FILES)
+$(call stamp,equiv-$(PLANE)-synth): STAGE_SETTINGS = $(EQUIV_VERSION) $(PLANE_EQUIV_ARGS)
+$(BUILD)/equiv/$(PLANE)-synth/passed: $(call stamp,equiv-$(PLANE)-synth)
+	$(EQUIV) $(PLANE) $(PLANE_SYNTH) $(PLANE_SYNTH_DIR)/stages $(PLANE_SYNTH_DIR)/files.f $(@D) $(PLANE_EQUIV_ARGS)
 	touch $@
 
-$(call stamp,eqcheck-$(TOP)-synth): $(TOP_SYNTH) $(TOP_RTL) $(TOOLS_FILES)
-$(call stamp,eqcheck-$(TOP)-synth): STAGE_SETTINGS = $(EQCHECK_VERSION) $(TOP_EQCHECK_ARGS)
-$(BUILD)/eqcheck/$(TOP)-synth/passed: $(call stamp,eqcheck-$(TOP)-synth)
-	$(EQCHECK) $(TOP) $(TOP_SYNTH) $(TOP_SYNTH_DIR)/stages $(TOP_SYNTH_DIR)/files.f $(@D) $(TOP_EQCHECK_ARGS)
+$(call stamp,equiv-$(TOP)-synth): $(TOP_SYNTH) $(TOP_RTL) $(TOOLS_FILES)
+$(call stamp,equiv-$(TOP)-synth): STAGE_SETTINGS = $(EQUIV_VERSION) $(TOP_EQUIV_ARGS)
+$(BUILD)/equiv/$(TOP)-synth/passed: $(call stamp,equiv-$(TOP)-synth)
+	$(EQUIV) $(TOP) $(TOP_SYNTH) $(TOP_SYNTH_DIR)/stages $(TOP_SYNTH_DIR)/files.f $(@D) $(TOP_EQUIV_ARGS)
 	touch $@
 
-$(call stamp,eqcheck-$(PLANE)-place): $(PLANE_PLACED_V) $(PLANE_SYNTH) $(PLANE_RTL) $(TOOLS_FILES)
-$(call stamp,eqcheck-$(PLANE)-place): STAGE_SETTINGS = $(EQCHECK_VERSION) $(PLANE_EQCHECK_ARGS)
-$(BUILD)/eqcheck/$(PLANE)-place/passed: $(call stamp,eqcheck-$(PLANE)-place)
-	$(EQCHECK) $(PLANE) $(PLANE_PLACED_V) $(PLANE_SYNTH_DIR)/stages $(PLANE_SYNTH_DIR)/files.f $(@D) $(PLANE_EQCHECK_ARGS)
+$(call stamp,equiv-$(PLANE)-place): $(PLANE_PLACED_V) $(PLANE_SYNTH) $(PLANE_RTL) $(TOOLS_FILES)
+$(call stamp,equiv-$(PLANE)-place): STAGE_SETTINGS = $(EQUIV_VERSION) $(PLANE_EQUIV_ARGS)
+$(BUILD)/equiv/$(PLANE)-place/passed: $(call stamp,equiv-$(PLANE)-place)
+	$(EQUIV) $(PLANE) $(PLANE_PLACED_V) $(PLANE_SYNTH_DIR)/stages $(PLANE_SYNTH_DIR)/files.f $(@D) $(PLANE_EQUIV_ARGS)
 	touch $@
 
 # BENCH
@@ -142,8 +142,8 @@ bench:
 CI = $(BUILD)/ci
 took = echo "$@: $$SECONDS s"
 
-.PHONY: ci ci-bench-plane ci-bench-top ci-place ci-eqcheck ci-early-plane ci-early-top ci-targets ci-model
-ci: ci-bench-plane ci-bench-top ci-eqcheck ci-early-plane ci-early-top ci-targets ci-model
+.PHONY: ci ci-bench-plane ci-bench-top ci-place ci-equiv ci-early-plane ci-early-top ci-targets ci-model
+ci: ci-bench-plane ci-bench-top ci-equiv ci-early-plane ci-early-top ci-targets ci-model
 
 ci-bench-plane:
 	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --only lock,design,bench,mutants --out $(CI)/$(PLANE)-bench; $(took)
@@ -154,8 +154,8 @@ ci-bench-top:
 ci-place:
 	SECONDS=0; $(MAKE) --no-print-directory plane-place; $(took)
 
-ci-eqcheck: ci-place
-	SECONDS=0; $(MAKE) --no-print-directory eqcheck-place; $(took)
+ci-equiv: ci-place
+	SECONDS=0; $(MAKE) --no-print-directory equiv-place; $(took)
 
 ci-early-plane: ci-place
 	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --early $(PLANE_PLACED_DEF) --out $(CI)/$(PLANE)-early; $(took)
@@ -183,4 +183,4 @@ signoff-top: signoff-plane top-final
 
 .PHONY: clean
 clean:
-	rm -rf $(PLANE_SYNTH_DIR) $(TOP_SYNTH_DIR) $(BUILD)/eqcheck $(BUILD)/stamps $(CI) $(BUILD)/bench
+	rm -rf $(PLANE_SYNTH_DIR) $(TOP_SYNTH_DIR) $(BUILD)/equiv $(BUILD)/stamps $(CI) $(BUILD)/bench
