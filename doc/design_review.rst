@@ -25,7 +25,7 @@ Findings of the first review
      - high
      - New partition input ``feed_last_tile``. After that tile's FN the sequencer runs an
        idle pass, the inverse pass and one more idle pass without waiting for feed beats.
-     - ``image_end``: last stripe of an image, then ``ingress_tvalid`` held low, and every
+     - ``end_of_image``: last stripe of an image, then ``ingress_tvalid`` held low, and every
        block is checked out.
    * - 2
      - With registers on both sides of the feed boundary, up to three beats are still in
@@ -33,8 +33,11 @@ Findings of the first review
      - high
      - Eight-entry feed FIFO behind the pin registers; ``feed_ready`` is high only while at
        least four entries are free.
-     - ``backpressure_sweep`` (egress back-pressure starting at every cycle offset of a
-       pass, ingress continuous across the F1 to I change); FIFO overflow assertion.
+     - ``workload`` (ingress continuous across every F1 to I change) and ``stall_sweep``.
+       The top lowers ``merged_ready`` at only four positions of each pair of tile rows, so
+       the partition's own bench (``tb/units/merge_plane_tb.sv``) also drives
+       ``merged_ready`` stalls of 1 to 24 cycles at random offsets of every pass kind, with
+       feed gaps. The feed FIFO's overflow assertion is on in both.
    * - 3
      - The column engine writes q in bit-reversed order within each group of 16, so a gap
        that is not a multiple of 16 lets a q write and an inverse read meet in one bank.
@@ -49,7 +52,7 @@ Findings of the first review
      - medium
      - Passes start at the row-engine input; the window path and the q read are issued
        early by their own latencies.
-     - The SRAM wrapper assertion on the transpose banks in ``mixed`` and ``workload``,
+     - The SRAM wrapper assertion on the transpose banks in ``mixed_bursts`` and ``workload``,
        which mix every pass kind.
    * - 5
      - A reset of one domain alone breaks the egress handshake (valid falls without a
@@ -114,15 +117,14 @@ Cases of the second reading
      - high
      - Neither pointer is cleared by a reset of one domain alone, so no Gray pointer jumps.
        The pointers clear only while both domains are in reset.
-     - ``core_reset`` and the egress FIFO unit bench, which shifts the clock phases around
-       the reset.
+     - ``core_reset``, ``reset_phases`` and the egress FIFO unit bench (``tb/units/egress_fifo_tb.sv``), which runs each reset alone and both together over six clock ratios and five phase offsets, with a port assertion that a Gray pointer never changes by more than one bit.
    * - R2
      - After a core-only reset the engine cannot tell where the stripe stands, places every
        later block wrongly and marks the last tile late.
      - high
      - Configuration beats carry a stripe-start bit. After a core reset tile beats are
        discarded until a stripe-start beat opens a new stripe.
-     - ``core_reset`` and ``config_errors``.
+     - ``core_reset`` (a new stripe after the reset) and ``configuration`` (tile beats with no open stripe).
    * - R3
      - The next stripe's configuration arrives while the last tile of the current stripe
        is still in the partition, so an end-of-stripe test against a live height register
@@ -130,7 +132,7 @@ Cases of the second reading
      - medium
      - ``feed_last_tile`` travels with the tile and comes back as ``merged_last_tile``; the
        overlap-add ends the stripe on it and takes the width from a two-entry queue.
-     - ``config_errors`` (stripes of different heights back to back).
+     - ``stall_sweep`` and ``random_stalls``, where a stripe of fewer tile rows follows a taller one directly.
    * - R4
      - The top's static drop check has no load figure for the four partitions.
      - medium
