@@ -48,6 +48,17 @@ what = "unread_input"
 names = ["feed_sample[14]", "feed_sample[15]"]
 reason = "samples are unsigned 14-bit values, and the lane's two upper bits are ignored"
 
+# CODE THAT NO LEGAL INPUT REACHES
+[[coverage.exclude]]
+module = "fft16"
+text = ["if (scaled_re > OUT_MAX) begin", "end else if (scaled_re < OUT_MIN) begin", "if (scaled_im > OUT_MAX) begin", "end else if (scaled_im < OUT_MIN) begin"]
+reason = "The row engine's output never leaves 16 bits. Over all tiles of 14-bit samples the reference model bounds a forward row output at 16,226 and an inverse row output at 26,958, since each q is at most a quarter of the largest forward bin of its index. The column engine does not saturate."
+
+[[coverage.exclude]]
+module = "plane_divider"
+text = ["end else if (large_re) begin", "quotient_re <= negative_re ? Q_MIN[15:0] : Q_MAX[15:0];", "end else if (rounded_re > Q_MAX) begin", "end else if (rounded_re < Q_MIN) begin", "end else if (large_im) begin", "quotient_im <= negative_im ? Q_MIN[15:0] : Q_MAX[15:0];", "end else if (rounded_im > Q_MAX) begin", "end else if (rounded_im < Q_MIN) begin"]
+reason = "q is a weighted mean of X / 4 over the burst and stays within +-32,767. The largest bin is the DC of a flat full-scale tile (X = 131,068, imaginary part 0), which the reference model divides to exactly 32,767 for every p and burst length and for mixtures of near-full-scale frames. Every other bin of any tile is below 74,800, so its q is below 18,700."
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,6 +8,7 @@ module merge_engine_tb;
   localparam int BLOCK_BEATS = 64;
   localparam int MAX_SKIPPED_BLOCKS = 3;     // blocks an ISP reset may cost: the cut one, one in the FIFO, one being written
   localparam int RESET_CYCLES = 16;          // reset pin low time in clk_isp cycles, twice the specified minimum
+  localparam int SHORT_RESET_CYCLES = 9;     // the specified minimum of 10 ns, whatever the phase
   localparam int DRAIN_CYCLES = 3000;        // quiet clk_core cycles at the end, to catch extra beats
   localparam int STALL_LIMIT = 12000;        // clk_core cycles with no handshake on either port
 
@@ -125,6 +126,7 @@ module merge_engine_tb;
   int  core_resets = 0;
   int  isp_resets = 0;
   real core_reset_ns = 0.0;
+  real isp_reset_ns = 0.0;
 
   logic [67:0] block_beat [BLOCK_BEATS];
   int          block_fill = 0;
@@ -160,6 +162,7 @@ module merge_engine_tb;
   int          ingress_length [MAX_SEGMENTS];
   int          egress_base [MAX_SEGMENTS];
   int          egress_blocks [MAX_SEGMENTS];
+  real         segment_open_ns [MAX_SEGMENTS];   // when the segment's 256th ingress beat was taken
 
   task automatic load_case();
     string folder;
@@ -291,12 +294,13 @@ module merge_engine_tb;
     #(edge_ns + phase * isp_period_ns - $realtime);
     rst_isp_n = 1'b0;
     isp_resets++;
+    isp_reset_ns = $realtime;
     isp_reset_event();
     $display("isp reset %0d falls at %0.3f ns, %0.2f of a cycle after the edge", isp_resets, $realtime, phase);
   endtask
 
-  task automatic isp_reset_rise(real phase);
-    isp_cycles(RESET_CYCLES);
+  task automatic isp_reset_rise(real phase, int cycles = RESET_CYCLES);
+    isp_cycles(cycles);
     #(phase * isp_period_ns);
     rst_isp_n = 1'b1;
   endtask
@@ -343,6 +347,9 @@ module merge_engine_tb;
       word = ingress_mem[ingress_position];
       ingress_position++;
       ingress_handshakes++;
+      if (ingress_position - ingress_base[sending_segment] == 256) begin
+        segment_open_ns[sending_segment] = $realtime;
+      end
       last_progress_cycle = core_cycle;
       if (!word[67]) begin
         if (word[65] && tile_starts < MAX_RECEIVED) begin
@@ -490,6 +497,13 @@ module merge_engine_tb;
     fail($sformatf("egress block %0d of segment %0d is out of place", block, segment));
   endfunction
 
+  // An ISP reset loses only blocks that were in the FIFO or written while it lasted. The first
+  // block of a stripe needs four of its tiles, so a segment that had taken fewer than 256
+  // beats when the reset fell loses none.
+  function automatic bit may_skip(int segment);
+    return skip_pending && isp_reset_ns > segment_open_ns[segment];
+  endfunction
+
   function automatic void judge_block(int beats, bit whole);
     int real_beats;
     int found_segment;
@@ -525,7 +539,7 @@ module merge_engine_tb;
     found_segment = -1;
     found_block = -1;
     if (!segment_closed) begin
-      last_block = skip_pending ? check_block + MAX_SKIPPED_BLOCKS : check_block;
+      last_block = may_skip(check_segment) ? check_block + MAX_SKIPPED_BLOCKS : check_block;
       for (int q = check_block; q <= last_block && found_segment < 0; q++) begin
         if (block_matches(check_segment, q, real_beats)) begin
           found_segment = check_segment;
@@ -534,7 +548,7 @@ module merge_engine_tb;
       end
     end
     for (int s = check_segment + 1; s <= sending_segment && found_segment < 0; s++) begin
-      last_block = skip_pending ? MAX_SKIPPED_BLOCKS : 0;
+      last_block = may_skip(s) ? MAX_SKIPPED_BLOCKS : 0;
       for (int q = 0; q <= last_block && found_segment < 0; q++) begin
         if (block_matches(s, q, real_beats)) begin
           found_segment = s;
@@ -714,18 +728,60 @@ module merge_engine_tb;
     end
   endtask
 
+  // Returns once every block of a segment is in and the write side has gone quiet.
+  task automatic wait_for_stripe(int segment);
+    while (!stop_now && !(check_segment == segment && check_block == egress_blocks[segment] && block_fill == 0)) begin
+      @(posedge clk_isp);
+    end
+    core_cycles(100);
+  endtask
+
   // SCENARIOS
-  // Core reset in mid-traffic while the ISP holds egress_tready low, then a new stripe
-  // whose configuration beat is on the bus in the first cycle after the reset.
+  // Core reset in mid-traffic while the ISP holds egress_tready low and the FIFO is full, then
+  // a new stripe whose configuration beat is on the bus in the first cycle after the reset.
+  // The cut leaves the FIFO write pointer part way through a block for the resets that follow,
+  // each between two stripes: the ISP reset with the core reset falling just after it ends, the
+  // core reset with the ISP reset falling just after it ends, and both together. Every block of
+  // the stripe after each of them must arrive.
   task automatic core_reset_scenario();
     hold_after_blocks = 1;
     hold_at_beat = 41;
     wait_for_hold();
-    core_cycles(12);
+    core_cycles(60);
     core_reset_fall(0.4, 1'b1);
     core_reset_rise(0.7);
     isp_cycles(40);
     ready_force = FORCE_NONE;
+
+    // ISP reset, then the core reset about 5 ns after rst_isp_n rises, once the core
+    // domain has seen the ISP reset end and before the ISP domain has settled
+    wait_for_stripe(1);
+    isp_reset_fall(0.3);
+    isp_reset_rise(0.4, SHORT_RESET_CYCLES);
+    isp_cycles(4);
+    core_cycles(1);
+    core_reset_fall(0.3, 1'b1);
+    core_reset_rise(0.6);
+
+    // core reset, then the ISP reset for its shortest time, falling just after the first
+    // clk_core edge that follows the rise of rst_core_n
+    wait_for_stripe(2);
+    core_reset_fall(0.6, 1'b1);
+    isp_cycles(RESET_CYCLES);
+    core_cycles(1);
+    #(0.5 * core_period_ns);
+    rst_core_n = 1'b1;
+    core_cycles(1);
+    isp_reset_fall(0.25);
+    isp_reset_rise(0.4, SHORT_RESET_CYCLES);
+
+    // both pins low together
+    wait_for_stripe(3);
+    isp_reset_fall(0.5);
+    core_cycles(3);
+    core_reset_fall(0.2, 1'b1);
+    core_reset_rise(0.7);
+    isp_reset_rise(0.1);
   endtask
 
   // ISP reset in mid-traffic while egress_tready is low. egress_tready is high
@@ -852,6 +908,9 @@ module merge_engine_tb;
     for (int i = 0; i < 256; i++) begin
       stall_offsets[i] = 1'b0;
     end
+    for (int s = 0; s < MAX_SEGMENTS; s++) begin
+      segment_open_ns[s] = 1.0e30;
+    end
 
     case (test_name)
       "workload": begin
@@ -867,7 +926,7 @@ module merge_engine_tb;
       "stall_sweep": begin
       end
       "core_reset": begin
-        segment_count = 2;
+        segment_count = 5;
       end
       "isp_reset": begin
       end

@@ -161,11 +161,12 @@ def stall_sweep(rng):
 
 
 def core_reset(rng):
-    first = Stream(rng)
-    first.stripe(2, 5, 4, 3)
-    second = Stream(rng)
-    second.stripe(2, 7, 3, 2)
-    return [first.beats, second.beats]
+    segments = []
+    for frames, power, width, height in ((2, 5, 4, 3), (2, 7, 3, 2), (3, 2, 3, 2), (2, 10, 3, 2), (2, 4, 3, 2)):
+        stream = Stream(rng)
+        stream.stripe(frames, power, width, height)
+        segments.append(stream.beats)
+    return segments
 
 
 def isp_reset(rng):
@@ -300,6 +301,26 @@ def extremes(rng):
 
     plan = [(8, 11), (8, 11), (3, 11), (8, 11), (3, 6), (8, 11)]
     stream.stripe(3, 11, 3, 2, settings=lambda t, g: plan[3 * t + g], tiles=overshoot)
+
+    # Tile (0, 0) merges to far below the 16-bit range at its (8, 8). Its frames are dark spots
+    # there, made of waves three bins apart, so that each frame wins its own bins and those of
+    # the window around them. Tiles (0, 1) and (1, 0) overshoot upwards at the same point of the
+    # stripe, their (8, 0) and (0, 8). The overlap-add sum there stays inside the egress range,
+    # so the egress shows the exact value of the negative clamp.
+    def spot(kr, kc):
+        return [[clip(8192 - 8191 * math.cos(2 * math.pi * (kr * (r - 8) + kc * (c - 8)) / 16))
+                 for c in range(16)] for r in range(16)]
+
+    def edge(across):
+        return [[[clip(8192 + 8191 * math.cos(2 * math.pi * k * (c if across else r) / 16))
+                  for c in range(16)] for r in range(16)] for k in range(1, 8)] + [flat(8192)]
+
+    waves = [(0, 3), (3, 0), (3, 3), (3, 13), (0, 6), (6, 0), (6, 6)]
+    corner = {(0, 0): [spot(kr, kc) for kr, kc in waves] + [flat(8192)],
+              (0, 1): edge(True),
+              (1, 0): edge(False),
+              (1, 1): [flat(8192)] * 8}
+    stream.stripe(8, 11, 2, 2, tiles=lambda t, g, frames: [corner[(t, g)]] * 4)
     return [stream.beats]
 
 
