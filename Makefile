@@ -135,7 +135,7 @@ bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only design,bench --out $(BUILD)/bench/$(TOP)
 
 # CI
-# Every landing: the benches and their mutants, the partition through global placement and its proof against
+# Every landing: the benches with their coverage and mutants, the partition through global placement and its proof against
 # the RTL, each level's constraints on its placed or synthesized design (the top timed by the
 # placed partition's view), the floorplan and scan targets, and the model's own tests. Each
 # step prints its time.
@@ -146,10 +146,10 @@ took = echo "$@: $$SECONDS s"
 ci: ci-bench-plane ci-bench-top ci-equiv ci-early-plane ci-early-top ci-targets ci-model
 
 ci-bench-plane:
-	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --only lock,design,bench,mutants --out $(CI)/$(PLANE)-bench; $(took)
+	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --only lock,design,bench,coverage,mutants --out $(CI)/$(PLANE)-bench; $(took)
 
 ci-bench-top:
-	SECONDS=0; $(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI)/$(TOP)-bench; $(took)
+	SECONDS=0; $(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI)/$(TOP)-bench; $(took)
 
 ci-place:
 	SECONDS=0; $(MAKE) --no-print-directory plane-place; $(took)
