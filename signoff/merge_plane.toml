@@ -48,6 +48,11 @@ what = "unread_input"
 names = ["feed_sample[14]", "feed_sample[15]"]
 reason = "samples are unsigned 14-bit values, and the lane's two upper bits are ignored"
 
+[[allow]]
+what = "unread_input"
+names = ["feed_tile_start", "feed_frame_start"]
+reason = "the sequencer counts beats and frames itself, so the two marks repeat what the count already knows; they stay on the partition's pin list, which the plan fixes, and assertions compare them with the count in every bench run"
+
 # CODE THAT NO LEGAL INPUT REACHES
 [[coverage.exclude]]
 module = "fft16"

@@ -309,12 +309,6 @@ module egress_fifo #(
   assert property (@(posedge rd_clk) rd_rst_n && rd_advance |-> !empty)
     else $error("egress_fifo: read while empty");
 
-  assert property (@(posedge wr_clk) !$past(wr_clear) && !$isunknown($past(wr_gray)) |-> $countones(wr_gray ^ $past(wr_gray)) <= 1)
-    else $error("egress_fifo: write pointer jumped");
-
-  assert property (@(posedge rd_clk) !$past(rd_clear) && !$isunknown($past(rd_gray)) |-> $countones(rd_gray ^ $past(rd_gray)) <= 1)
-    else $error("egress_fifo: read pointer jumped");
-
   assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1) take |-> head_last == (beat == 6'd63))
     else $error("egress_fifo: block length lost");
 

@@ -105,6 +105,34 @@ module egress_fifo_tb;
     end
   endfunction
 
+  // GRAY POINTER STEPS
+  // Outside a clear, each pointer moves by one Gray code at most. The check starts after the
+  // first clear, because a random start state has no earlier value to compare with.
+  logic [4:0] last_wr_gray;
+  logic [4:0] last_rd_gray;
+  bit         wr_known = 1'b0;
+  bit         rd_known = 1'b0;
+  bit         wr_cleared = 1'b0;
+  bit         rd_cleared = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (wr_known && !wr_cleared && $countones(dut.wr_gray ^ last_wr_gray) > 1) begin
+      fail($sformatf("write pointer jumped from %b to %b", last_wr_gray, dut.wr_gray));
+    end
+    wr_known <= wr_known || dut.wr_clear;
+    wr_cleared <= dut.wr_clear;
+    last_wr_gray <= dut.wr_gray;
+  end
+
+  always @(posedge clk_isp) begin
+    if (rd_known && !rd_cleared && $countones(dut.rd_gray ^ last_rd_gray) > 1) begin
+      fail($sformatf("read pointer jumped from %b to %b", last_rd_gray, dut.rd_gray));
+    end
+    rd_known <= rd_known || dut.rd_clear;
+    rd_cleared <= dut.rd_clear;
+    last_rd_gray <= dut.rd_gray;
+  end
+
   // BEAT CONTENTS
   // data = {block id 24, beat 6, check 26}
   function automatic logic [25:0] check_bits(int id, int beat);
