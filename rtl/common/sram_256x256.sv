@@ -1,6 +1,7 @@
 // Single-port 256 x 256 SRAM with separate read and write requests and a read holding register.
 module sram_256x256 (
   input  logic        clk,
+  input  logic        rst_n,         // the check waits for it; the RAM itself has no reset
   input  logic        test_enable,   // scan shift: holding register clock on
   input  logic        rd_req,
   input  logic [7:0]  rd_addr,
@@ -45,7 +46,9 @@ module sram_256x256 (
   end
 
   // ONE REQUEST PER CYCLE
-  assert property (@(posedge clk) !(rd_req === 1'b1 && wr_req === 1'b1))
+  // A check is judged one cycle after its attempt starts, so the start state that the first
+  // clock edge sees, before any reset has acted, is never judged.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##1 ((rd_req && wr_req) == 1'b0))
     else $error("sram_256x256: read and write requested in one cycle");
 
 endmodule

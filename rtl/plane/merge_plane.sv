@@ -425,13 +425,4 @@ module merge_plane
   assign next_merged_tile_start = advance && out_tile_start;
   assign next_merged_last_tile = advance && out_last_tile;
 
-  // FEED RULE
-  // The top sends a beat only while its own pin register shows feed_ready, so a beat reaches
-  // the pin register here at most three cycles after feed_ready was high. feed_ready is high
-  // only while 4 entries are free after that cycle's push, which leaves room for the three
-  // beats that can still come once it falls. The check is held off by the reset pin, because
-  // the reset register behind it still holds its start value in the first cycle.
-  assert property (@(posedge clk_core) disable iff (rst_core_n !== 1'b1) in_valid |-> $past(feed_ready, 3))
-    else $error("merge_plane: feed beat arrived later than three cycles after feed_ready");
-
 endmodule

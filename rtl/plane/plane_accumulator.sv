@@ -288,6 +288,7 @@ module plane_accumulator
 
   sram_256x64 u_sbank0 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_req  (sum_rd_req[0]),
     .rd_addr (sum_rd_addr[0]),
     .wr_req  (sum_wr_req[0]),
@@ -299,6 +300,7 @@ module plane_accumulator
 
   sram_256x64 u_sbank1 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_req  (sum_rd_req[1]),
     .rd_addr (sum_rd_addr[1]),
     .wr_req  (sum_wr_req[1]),
@@ -310,6 +312,7 @@ module plane_accumulator
 
   sram_256x32 u_wbank0 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_req  (weight_rd_req[0]),
     .rd_addr (weight_rd_addr[0]),
     .wr_req  (weight_wr_req[0]),
@@ -321,6 +324,7 @@ module plane_accumulator
 
   sram_256x32 u_wbank1 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_req  (weight_rd_req[1]),
     .rd_addr (weight_rd_addr[1]),
     .wr_req  (weight_wr_req[1]),

@@ -112,10 +112,12 @@ module plane_feed_fifo (
   assign head = {head_entry[23:REJECT], head_reject, head_entry[REJECT-1:0]};
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == 4'(DEPTH)))
+  // A check is judged one cycle after its attempt starts, so the start state that the first
+  // clock edge sees, before any reset has acted, is never judged.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##1 (((push && (pop == 1'b0) && count == 4'(DEPTH)) == 1'b0)))
     else $error("plane_feed_fifo: push into a full buffer");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == 4'd0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##1 (((pop && count == 4'd0) == 1'b0)))
     else $error("plane_feed_fifo: pop from an empty buffer");
 
 endmodule

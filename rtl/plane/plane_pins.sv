@@ -38,11 +38,15 @@ module plane_pins (
 );
 
   // RESET
-  // The top drives the synchronized reset from a register, so one more stage here only
-  // delays it and gives the reset tree a whole cycle.
-  always_ff @(posedge clk) begin
-    rst_n <= rst_core_n;
-  end
+  // The top drives this pin from its reset synchronizer, which falls with the reset pin. The
+  // two stages here fall with it too and release in step with the clock, so every register
+  // of the partition is held from the moment the pin falls and the reset tree gets whole
+  // cycles.
+  reset_sync u_reset (
+    .clk         (clk),
+    .rst_n_async (rst_core_n),
+    .rst_n_sync  (rst_n)
+  );
 
   // FEED AND CONFIGURATION
   // The reject bit has no reader yet. It is kept so that the later revision finds it here.

@@ -390,13 +390,15 @@ module plane_sequencer #(
                         qwrite_slot[0], qwrite_slot[1], qwrite_slot[2], qwrite_slot[3]};
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> (feed_frame_start == (slot == 8'd0)))
+  // A check is judged one cycle after its attempt starts, so the start state that the first
+  // clock edge sees, before any reset has acted, is never judged.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##1 ((pop == 1'b0) || ((feed_frame_start == (slot == 8'd0)))))
     else $error("plane_sequencer: frame start beat out of place");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> (feed_tile_start == tile_head))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##1 ((pop == 1'b0) || ((feed_tile_start == tile_head))))
     else $error("plane_sequencer: tile start beat out of place");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tile_head |-> (feed_frames != 3'd0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##1 ((tile_head == 1'b0) || ((feed_frames != 3'd0))))
     else $error("plane_sequencer: a tile needs two frames at least");
 
 endmodule

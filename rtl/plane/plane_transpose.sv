@@ -26,6 +26,7 @@ module plane_transpose (
 
   sram_256x32 u_tbank0 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_req  (rd_req[0]),
     .rd_addr (read_addr),
     .wr_req  (wr_req[0]),
@@ -37,6 +38,7 @@ module plane_transpose (
 
   sram_256x32 u_tbank1 (
     .clk     (clk),
+    .rst_n   (rst_n),
     .rd_req  (rd_req[1]),
     .rd_addr (read_addr),
     .wr_req  (wr_req[1]),

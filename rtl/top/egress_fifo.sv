@@ -5,6 +5,7 @@ module egress_fifo #(
   // WRITE SIDE (clk_core)
   input  logic              wr_clk,
   input  logic              wr_rst_n,
+  input  logic              wr_rst_early_n,   // synchronizer output, low from the pin's fall; only the checks read it
   input  logic              scan_en,
   input  logic              wr_valid,
   input  logic [DATA_W-1:0] wr_data,
@@ -17,6 +18,7 @@ module egress_fifo #(
   // READ SIDE (clk_isp)
   input  logic              rd_clk,
   input  logic              rd_rst_n,
+  input  logic              rd_rst_early_n,   // the same for the read side
   output logic              out_valid,
   output logic [DATA_W-1:0] out_data,
   output logic              out_last,
@@ -300,7 +302,9 @@ module egress_fifo #(
 
   assign fill_level = wr_bin - rd_bin;
 
-  assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1 || rd_rst_n !== 1'b1 || purge !== 1'b0) fill_level <= 5'd16)
+  // A check is judged one cycle after its attempt starts, so the start state that the first
+  // clock edge sees, before any reset has acted, is never judged.
+  assert property (@(posedge wr_clk) disable iff (wr_rst_n !== 1'b1 || rd_rst_n !== 1'b1 || wr_rst_early_n !== 1'b1 || rd_rst_early_n !== 1'b1 || purge !== 1'b0) ##1 (fill_level <= 5'd16))
     else $error("egress_fifo: overflow or underflow, %0d entries", fill_level);
 
   assert property (@(posedge wr_clk) write |-> !full)
@@ -309,7 +313,7 @@ module egress_fifo #(
   assert property (@(posedge rd_clk) rd_rst_n && rd_advance |-> !empty)
     else $error("egress_fifo: read while empty");
 
-  assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1) take |-> head_last == (beat == 6'd63))
+  assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1 || rd_rst_early_n !== 1'b1) ##1 ((take == 1'b0) || (head_last == (beat == 6'd63))))
     else $error("egress_fifo: block length lost");
 
 endmodule

@@ -2,6 +2,7 @@
 module egress_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_early_n,     // synchronizer output, low from the pin's fall; only the checks read it
 
   // finished top-left words
   input  logic        final_load,
@@ -61,10 +62,12 @@ module egress_packer (
   assign fifo_band = band_flag & fifo_first;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) final_load |-> !final_busy)
+  // A check is judged one cycle after its attempt starts, so the start state that the first
+  // clock edge sees, before any reset has acted, is never judged.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) ##1 ((final_load == 1'b0) || ((final_busy == 1'b0))))
     else $error("egress_packer: final word loaded before the last one left");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) final_load |-> (beat == 6'd0) == final_first)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) ##1 ((final_load == 1'b0) || ((beat == 6'd0) == final_first)))
     else $error("egress_packer: block word order lost");
 
 endmodule

@@ -30,7 +30,10 @@ module merge_engine (
   // skid buffer takes the core one directly, so that a beat offered in the cycle of the
   // release is taken. The rest of the logic takes them one register later: the fall then
   // reaches every flop of a domain at the same clock edge, and the FIFO pointers and the
-  // packer never see a reset that arrived part way through a cycle.
+  // packer never see a reset that arrived part way through a cycle. The partitions take the
+  // core one directly as well: their own two-stage reset register asserts with it, so every
+  // partition register is held from the moment the pin falls, and nothing in a partition
+  // outlives a reset.
   logic core_sync_n;
   logic isp_sync_n;
   logic core_reset_n;
@@ -126,7 +129,7 @@ module merge_engine (
 
   merge_plane u_plane0 (
     .clk_core          (clk_core),
-    .rst_core_n        (core_reset_n),
+    .rst_core_n        (core_sync_n),
     .feed_valid        (feed_valid),
     .feed_sample       (feed_data[15:0]),
     .feed_tile_start   (feed_tile_start),
@@ -148,7 +151,7 @@ module merge_engine (
 
   merge_plane u_plane1 (
     .clk_core          (clk_core),
-    .rst_core_n        (core_reset_n),
+    .rst_core_n        (core_sync_n),
     .feed_valid        (feed_valid),
     .feed_sample       (feed_data[31:16]),
     .feed_tile_start   (feed_tile_start),
@@ -170,7 +173,7 @@ module merge_engine (
 
   merge_plane u_plane2 (
     .clk_core          (clk_core),
-    .rst_core_n        (core_reset_n),
+    .rst_core_n        (core_sync_n),
     .feed_valid        (feed_valid),
     .feed_sample       (feed_data[47:32]),
     .feed_tile_start   (feed_tile_start),
@@ -192,7 +195,7 @@ module merge_engine (
 
   merge_plane u_plane3 (
     .clk_core          (clk_core),
-    .rst_core_n        (core_reset_n),
+    .rst_core_n        (core_sync_n),
     .feed_valid        (feed_valid),
     .feed_sample       (feed_data[63:48]),
     .feed_tile_start   (feed_tile_start),
@@ -233,6 +236,7 @@ module merge_engine (
   overlap_control u_overlap_control (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
+    .rst_early_n       (core_sync_n),
     .merged_valid      (merged_valid[0]),
     .merged_tile_start (merged_tile_start[0]),
     .merged_last_tile  (merged_last_tile[0]),
@@ -257,6 +261,7 @@ module merge_engine (
     overlap_add u_overlap_add (
       .clk           (clk_core),
       .scan_en       (scan_en),
+      .rst_early_n   (core_sync_n),
       .merged_sample (merged_sample[plane]),
       .gather_enable (gather_enable),
       .op_read       (op_read),
@@ -285,6 +290,7 @@ module merge_engine (
   egress_packer u_egress_packer (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
+    .rst_early_n  (core_sync_n),
     .final_load   (final_load),
     .final_first  (final_first),
     .final_stripe (final_stripe),
@@ -304,6 +310,7 @@ module merge_engine (
   egress_fifo #(.DATA_W(56)) u_egress_fifo (
     .wr_clk    (clk_core),
     .wr_rst_n  (core_reset_n),
+    .wr_rst_early_n (core_sync_n),
     .scan_en   (scan_en),
     .wr_valid  (fifo_valid),
     .wr_data   (fifo_data),
@@ -314,6 +321,7 @@ module merge_engine (
     .wr_ready  (fifo_ready),
     .rd_clk    (clk_isp),
     .rd_rst_n  (isp_reset_n),
+    .rd_rst_early_n (isp_sync_n),
     .out_valid (out_valid),
     .out_data  (out_data),
     .out_last  (egress_tlast),
@@ -336,10 +344,12 @@ module merge_engine (
     else $error("merge_engine: egress transfer while rst_isp_n is low");
 
   // The four planes run in lock-step.
-  assert property (@(posedge clk_core) disable iff (core_reset_n !== 1'b1) merged_valid == {4{merged_valid[0]}})
+  // A check is judged one cycle after its attempt starts, so the start state that the first
+  // clock edge sees, before any reset has acted, is never judged.
+  assert property (@(posedge clk_core) disable iff (core_reset_n !== 1'b1 || core_sync_n !== 1'b1) ##1 (merged_valid == {4{merged_valid[0]}}))
     else $error("merge_engine: merged_valid differs between planes");
 
-  assert property (@(posedge clk_core) disable iff (core_reset_n !== 1'b1) merged_valid[0] |-> merged_tile_start == {4{merged_tile_start[0]}} && merged_last_tile == {4{merged_last_tile[0]}})
+  assert property (@(posedge clk_core) disable iff (core_reset_n !== 1'b1 || core_sync_n !== 1'b1) ##1 (((merged_valid[0]) == 1'b0) || (merged_tile_start == {4{merged_tile_start[0]}} && merged_last_tile == {4{merged_last_tile[0]}})))
     else $error("merge_engine: merged tile marks differ between planes");
 
 endmodule

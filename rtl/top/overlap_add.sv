@@ -2,6 +2,7 @@
 module overlap_add (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        rst_early_n,     // synchronizer output; only the line buffer's check reads it
 
   input  logic [15:0] merged_sample,    // straight from the partition pin
 
@@ -56,6 +57,7 @@ module overlap_add (
   sram_256x256 u_line_buffer (
     .clk         (clk),
     .test_enable (scan_en),
+    .rst_n       (rst_early_n),
     .rd_req  (op_read),
     .rd_addr (line_addr),
     .wr_req  (write_req),

@@ -2,6 +2,7 @@
 module overlap_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_early_n,     // synchronizer output, low from the pin's fall; only the checks read it
 
   // merged stream of plane 0; the four planes run in lock-step
   input  logic        merged_valid,
@@ -271,33 +272,35 @@ module overlap_control (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> (in_tile_start == (index == 8'd0)))
+  // A check is judged one cycle after its attempt starts, so the start state that the first
+  // clock edge sees, before any reset has acted, is never judged.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) ##1 ((in_valid == 1'b0) || ((in_tile_start == (index == 8'd0)))))
     else $error("overlap_control: merged_tile_start does not match the sample count");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stripe_push |-> (queue_count != 2'd2) || queue_pop)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) ##1 ((stripe_push == 1'b0) || ((queue_count != 2'd2) || queue_pop)))
     else $error("overlap_control: width queue overflow");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> queue_count != 2'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) ##1 ((in_valid == 1'b0) || (queue_count != 2'd0)))
     else $error("overlap_control: merged sample with no stripe width queued");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) final_load |-> !final_busy)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) ##1 ((final_load == 1'b0) || ((final_busy == 1'b0))))
     else $error("overlap_control: top-left word finished while the final registers are full");
 
   // A gather word is used in the cycle after its last lane is written, or one cycle later
   // for a deferred TR write, and no lane of it is written in between.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) left_done |=> gather_enable[15:0] == 16'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) left_done |=> gather_enable[15:0] == 16'd0)
     else $error("overlap_control: left gather word overwritten before use");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) right_defer |-> gather_enable[31:16] == 16'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) ##1 ((right_defer == 1'b0) || (gather_enable[31:16] == 16'd0)))
     else $error("overlap_control: right gather word overwritten before use");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) right_done && !right_wait |=> op_sum && op_right)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) right_done && !right_wait |=> op_sum && op_right)
     else $error("overlap_control: right gather word not added");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) right_defer |=> op_sum && op_right)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) right_defer |=> op_sum && op_right)
     else $error("overlap_control: deferred right gather word not added");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_req && op_read))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_early_n !== 1'b1) ##1 ((write_req && op_read) == 1'b0))
     else $error("overlap_control: line buffer write and read in one cycle");
 
 endmodule

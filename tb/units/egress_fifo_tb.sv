@@ -65,6 +65,7 @@ module egress_fifo_tb;
   egress_fifo #(.DATA_W(56)) dut (
     .wr_clk    (clk_core),
     .wr_rst_n  (core_rst_n),
+    .wr_rst_early_n (core_sync_n),
     .scan_en   (scan_en),
     .wr_valid  (wr_valid),
     .wr_data   (wr_data),
@@ -75,6 +76,7 @@ module egress_fifo_tb;
     .wr_ready  (wr_ready),
     .rd_clk    (clk_isp),
     .rd_rst_n  (isp_rst_n),
+    .rd_rst_early_n (isp_sync_n),
     .out_valid (out_valid),
     .out_data  (out_data),
     .out_last  (egress_tlast),

@@ -50,6 +50,7 @@ module overlap_add_tb;
   overlap_control u_control (
     .clk               (clk),
     .rst_n             (rst_n),
+    .rst_early_n       (rst_n),
     .merged_valid      (merged_valid),
     .merged_tile_start (merged_tile_start),
     .merged_last_tile  (merged_last_tile),
@@ -74,6 +75,7 @@ module overlap_add_tb;
     overlap_add u_overlap_add (
       .clk           (clk),
       .scan_en       (scan_en),
+      .rst_early_n   (rst_n),
       .merged_sample (merged_sample[plane]),
       .gather_enable (gather_enable),
       .op_read       (op_read),
@@ -91,6 +93,7 @@ module overlap_add_tb;
   egress_packer u_packer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .rst_early_n  (rst_n),
     .final_load   (final_load),
     .final_first  (final_first),
     .final_stripe (final_stripe),
