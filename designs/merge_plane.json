@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/merge_pkg.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
     "rtl/common/sram_256x32.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/plane/*.sv"
@@ -23,7 +24,6 @@
   "bench": {
     "top": "merge_engine_tb",
     "files": [
-      "rtl/common/reset_sync.sv",
       "rtl/common/sync_2ff.sv",
       "rtl/common/sram_256x256.sv",
       "rtl/top/*.sv",
