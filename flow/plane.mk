@@ -18,16 +18,29 @@
 #   PLACE_DENSITY      target density of global placement
 #   INPUT_DB           database of the stage before
 #   OUTPUT_DB          database that the stage writes
-#   OUTPUT_DEF         DEF that the stage writes, for sign-off (place)
-#   OUTPUT_VERILOG     netlist that the stage writes, for the equivalence check (place)
-#   REPORT_DIR         folder for reports (place)
+#   OUTPUT_DEF         DEF that the stage writes, for sign-off (place, final)
+#   OUTPUT_VERILOG     netlist that the stage writes, for the equivalence check (place, final)
+#   OUTPUT_SPEF        parasitics extracted from the routed partition (final)
+#   INPUT_SPEF         parasitics of the routed partition (abstract)
+#   REPORT_DIR         folder for reports (place, global and detailed route)
 #   LIBRARY_NAME       library name of the timing model (abstract)
 #   OUTPUT_LIB         timing model (abstract)
 #   OUTPUT_LEF         abstract LEF, written in the slow-corner session only (abstract)
 #   STAGE_HOOK         optional tool-specific script, sourced after the constraints (place)
+#   SLOW_LIB_FILES     Liberty of the slow corner, from the clock tree on, where both corners are timed
+#   FAST_LIB_FILES     Liberty of the fast corner, from the clock tree on
+#   OUTPUT_CHAINS      scan chain order that the stitch writes, for the shift simulation
+#   CLOCK_LAYERS       lowest and highest layer of the clock tree's upper levels
+#   CLOCK_SKEW         skew bound of the clock tree, ps
+#   SETUP_MARGIN       setup slack that repairs aim for, ps
+#   HOLD_MARGIN        hold slack that repairs aim for, ps
+#   LAYER_ADJUSTMENTS  pairs of layer and share of its capacity kept back in global routing
+#   FILL_CELLS         filler cells of every threshold voltage (final)
 #
-# The picture of the placement is drawn by OpenROAD from the DEF (flow/picture.tcl), with
-# INPUT_DEF, OUTPUT_IMAGE and IMAGE_RESOLUTION (um per pixel) besides the LEF variables.
+# The pictures are drawn by OpenROAD from the DEF (flow/picture.tcl), with INPUT_DEF,
+# OUTPUT_IMAGE and IMAGE_RESOLUTION (um per pixel) besides the LEF variables, and optionally
+# SMALL_IMAGE and SMALL_IMAGE_WIDTH (pixels). The GDS is streamed by KLayout from the final
+# DEF with the platform's layer map, the cells kept as instances of the kit's GDS.
 
 ifndef PLANE_MK
 PLANE_MK := 1
@@ -49,6 +62,16 @@ PLANE_LAYERS := M2-M5
 PLANE_DENSITY := 0.62
 PLANE_PLACE_HOOK ?=
 
+# CLOCK TREE AND REPAIR SETTINGS
+PLANE_CLOCK_LAYERS := M4-M5
+PLANE_CLOCK_SKEW := 30
+PLANE_SETUP_MARGIN := 10
+PLANE_HOLD_MARGIN := 10
+
+# ROUTING SETTINGS
+PLANE_LAYER_ADJUSTMENTS := M2 0.25 M3 0.2 M4 0.1 M5 0.1
+PLANE_FILL_CELLS := $(foreach vt,$(ASAP7_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
 PLANE_MACROS := fakeram7_256x32 fakeram_256x64
 PLANE_MACRO_LEFS := $(foreach macro,$(PLANE_MACROS),$(ASAP7)/lef/$(macro).lef)
 plane_libs = $(call asap7_cell_libs,$(1)) $(foreach macro,$(PLANE_MACROS),$(ASAP7_LIB)/$(macro).lib)
@@ -59,6 +82,12 @@ plane_env = PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
   CORE_UTILIZATION=$(PLANE_UTILIZATION) CORE_ASPECT=$(PLANE_ASPECT) \
   CHANNEL_WIDTH=$(PLANE_CHANNEL) MACRO_HALO="$(PLANE_HALO)" ROUTING_LAYERS=$(PLANE_LAYERS)
 plane_settings = $(LAYOUT_TOOL) $(LAYOUT_VERSION) $(plane_env)
+
+# From the clock tree on, setup and hold are repaired at both corners in one session.
+plane_corner_env = $(plane_env) SLOW_LIB_FILES="$(strip $(call plane_libs,SS))" \
+  FAST_LIB_FILES="$(strip $(call plane_libs,FF))" CLOCK_LAYERS=$(PLANE_CLOCK_LAYERS) \
+  SETUP_MARGIN=$(PLANE_SETUP_MARGIN) HOLD_MARGIN=$(PLANE_HOLD_MARGIN)
+plane_corner_settings = $(LAYOUT_TOOL) $(LAYOUT_VERSION) $(plane_corner_env)
 
 # STAGES
 # Each stage is redone when the content of its script, its inputs or its settings changes.
@@ -105,35 +134,125 @@ $(PLANE_DIR)/5_place.odb: $(call stamp,plane-place)
 	@$(plane_env) INPUT_DEF=$(PLANE_DIR)/5_place.def OUTPUT_IMAGE=$(PLANE_DIR)/5_place.png \
 	  IMAGE_RESOLUTION=0.08 $(call run_picture,$(PLANE_DIR)/5_place_picture.log)
 
-$(PLANE_DIR)/5_place.def $(PLANE_DIR)/5_place.v $(PLANE_DIR)/5_place.png: $(PLANE_DIR)/5_place.odb
+# Files that a stage writes beside its database get an empty recipe, so that make reads
+# their dates again once the stage has run.
+$(PLANE_DIR)/5_place.def $(PLANE_DIR)/5_place.v $(PLANE_DIR)/5_place.png: $(PLANE_DIR)/5_place.odb ;
+
+# The chains are stitched by the placed flops' places, and their order is written for the
+# scan shift simulation.
+$(call stamp,plane-stitch): flow/plane/scan_stitch.tcl flow/pin_rows.tcl $(PLANE_DIR)/5_place.odb
+$(call stamp,plane-stitch): STAGE_SETTINGS = $(plane_settings)
+$(PLANE_DIR)/6_stitch.odb: $(call stamp,plane-stitch)
+	@echo "layout: partition scan chains"
+	@$(plane_env) INPUT_DB=$(PLANE_DIR)/5_place.odb OUTPUT_DB=$@ \
+	  OUTPUT_CHAINS=$(PLANE_DIR)/scan_chains.txt \
+	  $(call run_layout,flow/plane/scan_stitch.tcl,$(PLANE_DIR)/6_stitch.log)
+
+$(PLANE_DIR)/scan_chains.txt: $(PLANE_DIR)/6_stitch.odb ;
+
+$(call stamp,plane-cts): flow/plane/cts.tcl flow/plane/report_stage.tcl $(PLANE_DIR)/6_stitch.odb
+$(call stamp,plane-cts): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_CLOCK_SKEW)
+$(PLANE_DIR)/7_cts.odb: $(call stamp,plane-cts)
+	@echo "layout: partition clock tree"
+	@$(plane_corner_env) CLOCK_SKEW=$(PLANE_CLOCK_SKEW) \
+	  INPUT_DB=$(PLANE_DIR)/6_stitch.odb OUTPUT_DB=$@ \
+	  $(call run_layout,flow/plane/cts.tcl,$(PLANE_DIR)/7_cts.log)
+
+# ROUTING
+# Global routing with repair at both corners, then detailed routing, each a stage of its own
+# so that the router can be run again from the global routes.
+$(call stamp,plane-grt): flow/plane/global_route.tcl flow/plane/load_corners.tcl \
+  flow/plane/report_stage.tcl $(PLANE_DIR)/7_cts.odb
+$(call stamp,plane-grt): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_LAYER_ADJUSTMENTS)
+$(PLANE_DIR)/8_grt.odb: $(call stamp,plane-grt)
+	@mkdir -p $(PLANE_DIR)/reports
+	@echo "layout: partition global route"
+	@$(plane_corner_env) LAYER_ADJUSTMENTS="$(PLANE_LAYER_ADJUSTMENTS)" \
+	  INPUT_DB=$(PLANE_DIR)/7_cts.odb OUTPUT_DB=$@ REPORT_DIR=$(PLANE_DIR)/reports \
+	  $(call run_layout,flow/plane/global_route.tcl,$(PLANE_DIR)/8_grt.log)
+
+$(call stamp,plane-route): flow/plane/route.tcl flow/plane/load_corners.tcl $(PLANE_DIR)/8_grt.odb
+$(call stamp,plane-route): STAGE_SETTINGS = $(plane_corner_settings)
+$(PLANE_DIR)/9_route.odb: $(call stamp,plane-route)
+	@echo "layout: partition detailed route"
+	@$(plane_corner_env) INPUT_DB=$(PLANE_DIR)/8_grt.odb OUTPUT_DB=$@ REPORT_DIR=$(PLANE_DIR)/reports \
+	  $(call run_layout,flow/plane/route.tcl,$(PLANE_DIR)/9_route.log)
+
+# FINAL DATABASE
+# Fill, the final database, DEF and netlist, and the report on extracted wires
+$(call stamp,plane-final): flow/plane/final.tcl flow/plane/load_corners.tcl \
+  flow/plane/report_stage.tcl $(PLANE_DIR)/9_route.odb
+$(call stamp,plane-final): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_FILL_CELLS)
+$(PLANE_DIR)/final.odb: $(call stamp,plane-final)
+	@echo "layout: partition final database"
+	@$(plane_corner_env) FILL_CELLS="$(PLANE_FILL_CELLS)" \
+	  INPUT_DB=$(PLANE_DIR)/9_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(PLANE_DIR)/final.def \
+	  OUTPUT_VERILOG=$(PLANE_DIR)/final.v OUTPUT_SPEF=$(PLANE_DIR)/final.spef \
+	  $(call run_layout,flow/plane/final.tcl,$(PLANE_DIR)/final.log)
+
+$(PLANE_DIR)/final.def $(PLANE_DIR)/final.v $(PLANE_DIR)/final.spef: $(PLANE_DIR)/final.odb ;
+
+# GDS
+# KLayout reads the DEF with the LEFs that the layout was made with; the technology file's
+# LEF paths count from the DEF's folder. The SRAMs have no GDS and stay empty cells.
+PLANE_CELL_GDS := $(foreach vt,$(ASAP7_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PLANE_DIR)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(PLANE_DIR) --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(PLANE_MACRO_LEFS)
+
+$(PLANE_DIR)/final.gds: $(PLANE_DIR)/final.def $(PLANE_DIR)/klayout.lyt $(PLANE_CELL_GDS)
+	@echo "layout: partition GDS"
+	@GDS_ALLOW_EMPTY='fakeram.*' $(call run_logged,klayout -zz -rd design_name=merge_plane \
+	  -rd in_def=$(PLANE_DIR)/final.def -rd in_files="$(PLANE_CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(PLANE_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(PLANE_DIR)/final_gds.log)
+
+# PICTURE
+# The routed partition, and a copy about 600 pixels wide for the README
+$(PLANE_DIR)/final.png: $(PLANE_DIR)/final.def flow/picture.tcl
+	@echo "layout: partition picture"
+	@$(plane_env) INPUT_DEF=$< OUTPUT_IMAGE=$@ IMAGE_RESOLUTION=0.08 \
+	  SMALL_IMAGE=$(PLANE_DIR)/final_small.png SMALL_IMAGE_WIDTH=600 \
+	  $(call run_picture,$(PLANE_DIR)/final_picture.log)
+
+$(PLANE_DIR)/final_small.png: $(PLANE_DIR)/final.png ;
 
 # TIMING VIEWS FOR THE TOP
-# One corner a session; the slow-corner session also writes the abstract LEF.
+# One corner a session; the slow-corner session also writes the abstract LEF. The views are
+# written from the routed partition and its extracted parasitics. For an early top,
+# PLANE_VIEW_DB may name the placed partition, with PLANE_VIEW_SPEF empty.
 corner_ss := SS
 corner_tt := TT
 corner_ff := FF
+PLANE_VIEW_DB ?= $(PLANE_DIR)/final.odb
+PLANE_VIEW_SPEF ?= $(PLANE_DIR)/final.spef
 
 PLANE_VIEW_STAMPS := $(foreach corner,ss tt ff,$(call stamp,plane-views-$(corner)))
-$(PLANE_VIEW_STAMPS): flow/plane/abstract.tcl $(PLANE_DIR)/5_place.odb
+$(PLANE_VIEW_STAMPS): flow/plane/abstract.tcl $(PLANE_VIEW_DB) $(PLANE_VIEW_SPEF)
 $(PLANE_VIEW_STAMPS): STAGE_SETTINGS = $(plane_settings)
 
 $(PLANE_DIR)/views/merge_plane_%.lib: $(call stamp,plane-views-%)
 	@mkdir -p $(@D)
 	@echo "layout: partition views, $*"
 	@$(plane_env) LIB_FILES="$(strip $(call plane_libs,$(corner_$*)))" \
-	  SDC_NO_DRIVERS=1 INPUT_DB=$(PLANE_DIR)/5_place.odb \
+	  SDC_NO_DRIVERS=1 INPUT_DB=$(PLANE_VIEW_DB) INPUT_SPEF=$(PLANE_VIEW_SPEF) \
 	  LIBRARY_NAME=merge_plane_$* OUTPUT_LIB=$@ $(if $(filter ss,$*),OUTPUT_LEF=$(PLANE_DIR)/views/merge_plane.lef) \
 	  $(call run_layout,flow/plane/abstract.tcl,$(PLANE_DIR)/views/$*.log)
 
-$(PLANE_DIR)/views/merge_plane.lef: $(PLANE_DIR)/views/merge_plane_ss.lib
+$(PLANE_DIR)/views/merge_plane.lef: $(PLANE_DIR)/views/merge_plane_ss.lib ;
 
 PLANE_VIEWS := $(PLANE_DIR)/views/merge_plane.lef \
   $(foreach corner,ss tt ff,$(PLANE_DIR)/views/merge_plane_$(corner).lib)
 
 # TARGETS
-.PHONY: plane-floorplan plane-place plane-views plane-check
+.PHONY: plane-floorplan plane-place plane-cts plane-route plane-final plane-views plane-check
 plane-floorplan: $(PLANE_DIR)/4_pdn.odb
 plane-place: $(PLANE_DIR)/5_place.odb
+plane-cts: $(PLANE_DIR)/7_cts.odb
+plane-route: $(PLANE_DIR)/9_route.odb
+plane-final: $(PLANE_DIR)/final.def $(PLANE_DIR)/final.gds $(PLANE_DIR)/final.png $(PLANE_VIEWS) \
+  $(PLANE_DIR)/final.spef $(PLANE_DIR)/scan_chains.txt
 plane-views: $(PLANE_VIEWS)
 
 plane-check: $(PLANE_DIR)/5_place.def

@@ -7,10 +7,19 @@ foreach lib $::env(LIB_FILES) {
 }
 
 # The SDC is read without its driving cell (SDC_NO_DRIVERS), because the top times the
-# partition's inputs with its own drivers.
+# partition's inputs with its own drivers. On the routed partition the tree is built, so the
+# clock is propagated and the port delays count from its mean arrival. A placed partition
+# gives an early view with an ideal clock.
+set routed [expr {[[[ord::get_db_block] findNet clk_core] getWire] ne "NULL"}]
+set ::clock_tree_built $routed
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(INPUT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name merge_plane $::env(OUTPUT_LIB)
 
