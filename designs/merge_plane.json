@@ -19,7 +19,7 @@
   "reset": {
     "port": "rst_core_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "merge_engine_tb",
