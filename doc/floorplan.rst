@@ -3,9 +3,10 @@ Floorplan
 
 These notes derive the sizes and margins that the layout scripts in ``flow/`` build, for the
 partition ``merge_plane`` and the top level ``merge_engine``. The plan behind them is the
-Floorplan section of the specification. The figures below come from the first synthesis of
-the RTL (30,001 partition cells, 18,207 top cells) and from placement of those netlists. Every
-timing figure runs through the SRAMs' typical-only views and is an estimate.
+Floorplan section of the specification. The partition's figures come from its current
+synthesis (29,177 cells) and its layout, the top's from the first synthesis (18,207 cells) and
+its placement. Every timing figure runs through the SRAMs' typical-only views and is an
+estimate.
 
 
 Grids
@@ -29,7 +30,7 @@ Partition
 ---------
 
 The core is sized from the netlist area at the starting utilization, with the height over
-width fixed at 1.45. That gives a partition of about 142.6 um, so that two partitions and a
+width fixed at 1.45. That gives a partition of about 142 um, so that two partitions and a
 channel make a top about 299 um high, whose lower 65% (under the notch) holds the two line
 buffers and the egress logic (195.75 um).
 
@@ -40,17 +41,17 @@ buffers and the egress logic (195.75 um).
      - Derivation
      - Value
    * - netlist area
-     - 4,260 um\ :sup:`2` of cells and 2,809 um\ :sup:`2` of SRAMs
-     - 7,069 um\ :sup:`2`
+     - 4,204 um\ :sup:`2` of cells and 2,809 um\ :sup:`2` of SRAMs
+     - 7,013 um\ :sup:`2`
    * - core area
-     - 7,069 / 0.52
-     - 13,595 um\ :sup:`2`
+     - 7,013 / 0.52
+     - 13,486 um\ :sup:`2`
    * - core
-     - width sqrt(13,595 / 1.45), rounded up to sites, then rows
-     - 96.876 x 140.400 um
+     - width sqrt(13,486 / 1.45), rounded up to sites, then rows
+     - 96.444 x 139.860 um
    * - die
      - core plus 1.08 um on each side
-     - 99.036 x 142.560 um
+     - 98.604 x 142.020 um
 
 Macros, all FIXED and never rotated:
 
@@ -71,18 +72,18 @@ Macros, all FIXED and never rotated:
      - east core edge
    * - pair 0 (``u_wbank0``, ``u_sbank0``)
      - 
-     - north, y 97.296 um
+     - north, y 96.768 um
    * - pair 1 (``u_wbank1``, ``u_sbank1``)
      - 
      - south, y 3.264 um
 
-- The accumulator block is 8.36 + 19.98 + 16.72 = 45.06 um wide. The channel (x 61.236 to
-  81.216 um) holds the read cycle with its holding and tail registers.
+- The accumulator block is 8.36 + 19.98 + 16.72 = 45.06 um wide. The channel (x 60.804 to
+  80.784 um) holds the read cycle with its holding and tail registers.
 - The north and south macros stand 2.16 um (one row halo) in from the core edge. That strip
   has no rows and, with the 1.08 um core margin, is the routing corridor out of the channels'
   outer mouths. With the macros flush with the core edge, the global route estimate found
   114% of capacity under the south weight bank, and 98% with the corridor.
-- The band between the north and south macros is 52.0 um high (y 45.26 to 97.30 um) on both
+- The band between the north and south macros is 51.5 um high (y 45.26 to 96.77 um) on both
   edges. The row and column engines, the magnitude pipeline and the divider fill it, and the
   pins of both edges enter it.
 - Rows are cut 2.0 um beside and 2.16 um above and below every macro. That gives the hold
@@ -109,12 +110,12 @@ Pins are on M4, ten tracks (0.48 um) apart, with one free place between buses:
      - 40
      - ``scan_in``, ``scan_en``, ``rst_core_n``, ``clk_core``, ``feed_*``, ``cfg_frames``,
        ``cfg_power``, ``scan_out``
-     - y 58.8 to 83.8 um
+     - y 58.5 to 83.5 um
    * - east
      - 20
      - ``merged_ready``, ``merged_valid``, ``merged_tile_start``, ``merged_last_tile``,
        ``merged_sample``
-     - y 65.8 to 76.8 um
+     - y 65.5 to 76.5 um
    * - north, south
      - 0
      - 
@@ -221,11 +222,11 @@ legalization and setup repair. Clocks are ideal. Both levels are placed at full 
      - SLVT cells
      - Global route estimate
    * - partition
-     - +20 ps (estimate)
+     - +26 ps (estimate)
      - 0
-     - 55.9%
-     - 5.2%
-     - no overflow, 15% of capacity, worst spot 98%
+     - 56.1%
+     - 6.4%
+     - no overflow, 15% of capacity, worst spot 100%
    * - top
      - +119 ps (estimate)
      - 0
@@ -242,8 +243,164 @@ legalization and setup repair. Clocks are ideal. Both levels are placed at full 
   pins. Only one global routing cell is over 100%.
 - Setup slack at placement varies by 10 to 15 ps between runs of different settings.
 
-Not yet done: scan stitching by location, clock tree, routing, and timing of the top against
-the routed partition's views.
+The top is not yet timed against the routed partition's views.
+
+
+Partition scan chains
+---------------------
+
+The 5,362 scan flops of the partition are stitched after placement, by their places, into the
+four chains of ``scan_in[3:0]`` and ``scan_out[3:0]``:
+
+- Chain 0 takes the northern band of flops and chain 3 the southern one. Each band is cut into
+  stripes about eight rows (2.16 um) high, an even number of them, and the chain runs east
+  along one stripe and west along the next. Both ends of every chain are then near the west
+  edge, where its ports are.
+- The chains hold 1,340, 1,340, 1,342 and 1,340 flops. SDFH has only QN, so each flop passes
+  on the inverse of what it holds. With an even length every chain gives its scan input back
+  uninverted at its scan output.
+- The wire between flops is 8.9 mm in all, 5.6% of the routed wire.
+- ``build/merge_plane/layout/scan_chains.txt`` lists each chain's flops from the scan input on,
+  with the inversion of each flop's state against the bit shifted in, for the shift
+  simulation.
+- Every port gets a buffer. The scan outputs' buffers, which synthesis tied low, are moved to
+  the ends of the chains.
+- ``scan_en`` reaches 5,362 flops and the 28 clock gates' test enables through a buffer tree of
+  12 levels, at most 48 loads a buffer, built by design repair for slew and load.
+
+The layout's repairs leave ``scan_en`` free, so that hold is also repaired on the shift paths.
+Sign-off holds it at 0 or 1 in each mode.
+
+
+Partition clock tree
+--------------------
+
+The tree is built on the stitched placement, with the wire values of M5 (19 ohm/um, where the
+platform's default for clocks is 51) and its upper levels on M4 and M5. Its skew is bounded at
+30 ps. The tree builder gives each SRAM a leaf buffer of its own at the registers' level of
+the tree, so the SRAMs stay on the clock while it is built. Taking them off the clock and
+hanging them on register leaves afterwards clocked them up to 75 ps late and took 1.5 to 2.5
+times the hold buffers (``runs/plane_03_sram_clocks.rst``).
+
+After the tree the constraints are read again with ``clock_tree_built`` set, so that the port
+budgets count from the tree's mean arrival. Setup and hold are then repaired at SS and FF in
+one session, aiming at 10 ps of slack each. Sign-off finds the same hold slack as the flow's
+estimate at FF, and we keep the 10 ps because hold inside a partition reads a few ps worse in
+flat timing with the top (``runs/plane_06_hold_margin.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, by sign-off
+     - SS
+     - TT
+     - FF
+   * - mean arrival at the registers
+     - 284 ps
+     - 202 ps
+     - 156 ps
+   * - largest skew, any corner
+     - 18.3 ps
+     -
+     -
+   * - port registers from the mean, largest
+     - 7.6 ps (limit 47 ps)
+     -
+     -
+   * - clock slew at the registers
+     -
+     - 25 ps (limit 60 ps)
+     -
+
+The 28 clock gates are reached about 190 ps before their registers, which the gating checks
+of their enables pay for. The tree has 423 buffers in 8 to 9 levels.
+
+Hold repair adds about 1,520 buffers. Over half of them end at the SI pin of a scan flop, where
+neighbouring flops of a chain sit on different branches of the tree. The others end at
+register data inputs and at the SRAMs' inputs, which need 50 ps of hold.
+
+
+Partition routing
+-----------------
+
+Global routing keeps back 25% of M2, 20% of M3 and 10% of M4 and M5 for the detailed router,
+since M2 and M3 carry the pin access of the rows. It ends at 21% of capacity with no overflow.
+The tightest spot is the corridor under the south-east corner of the south weight bank
+(x 58 to 60 um), where the nets of the south accumulator channel leave by its outer mouth, at
+100% of what detailed routing can fill. The detailed route is clean: 159 mm of wire (M3 58 mm,
+M5 37 mm, M4 33 mm, M2 32 mm) and 299,000 vias. ASAP7 has no antenna rules.
+
+Every gap in the rows is then filled with filler cells of each threshold voltage (no decap
+cells, whose metal could break spacing to the wires), and the taps stay. The GDS is streamed
+by KLayout from the final DEF with the platform's layer map, the cells kept as instances of
+the kit's GDS. The SRAMs have no GDS and stay empty cells.
+
+The final stage also extracts the routed partition's parasitics into ``final.spef``, which is
+handed off with the DEF, the GDS and the netlist. The abstract LEF and the SS, TT and FF timing
+models for the top are written from the routed partition and that SPEF, one corner a session,
+from the SDC without driving cells.
+
+
+Partition results
+-----------------
+
+Setup slack is at SS and hold slack at FF. The stage figures are the flow's own estimates, the
+last row is sign-off on extracted wires. Every figure through the SRAMs rests on their
+typical-only views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Cells
+     - Cell area
+   * - placement (ideal clock)
+     - +26 ps
+     - 0
+     -
+     - 30,018
+     - 4,675 um\ :sup:`2`
+   * - clock tree, before repair
+     - -3.6 ps
+     - -3.6 ps
+     - -33.3 ps
+     - 30,471
+     - 4,754 um\ :sup:`2`
+   * - clock tree
+     - +21.5 ps
+     - 0
+     - +10.0 ps
+     - 31,158
+     - 4,799 um\ :sup:`2`
+   * - global route
+     - +18.2 ps
+     - 0
+     - +10.2 ps
+     - 31,993
+     - 4,849 um\ :sup:`2`
+   * - detailed route, extracted
+     - +25.8 ps
+     - 0
+     - +10.1 ps
+     - 31,993
+     - 4,849 um\ :sup:`2`
+   * - sign-off
+     - +32.8 ps
+     - 0
+     - +10.0 ps
+     - 32,014
+     - 4,849 um\ :sup:`2`
+
+- Utilization is 57.3% (cells, taps and macros over the core), and 6.6% of the cells are SLVT.
+- Static drop by sign-off is 0.49% of the supply from the partition's M5 pins, against the
+  partition's share of 0.6%. The SRAMs count as the specification states them, so the figure
+  is an estimate.
+- The stages from the stitched placement to the GDS and views take about two minutes
+  (stitch 3 s, clock tree 21 s, global route 14 s, detailed route 8 s, final database 4 s,
+  GDS 7 s, pictures 8 s, three views 11 s).
 
 
 Checks

@@ -1,8 +1,9 @@
 # Top level layout stages of merge_engine. Each stage runs flow/top/STAGE.tcl in the layout tool
 # (LAYOUT_TOOL, set in tools/); the scan swap is the partition's own script. Besides the
-# variables that flow/plane.mk lists (LEFs, Liberty, NETLIST, SDC, MACRO_HALO, ROUTING_LAYERS,
-# PLACE_DENSITY, INPUT_DB, OUTPUT_DB, OUTPUT_DEF, OUTPUT_VERILOG, REPORT_DIR, STAGE_HOOK), the
-# floorplan reads:
+# variables that flow/plane.mk lists (LEFs, Liberty of one or both corners, NETLIST, SDC,
+# MACRO_HALO, ROUTING_LAYERS, CLOCK_LAYERS, CLOCK_SKEW, SETUP_MARGIN, HOLD_MARGIN,
+# LAYER_ADJUSTMENTS, FILL_CELLS, PLACE_DENSITY, INPUT_DB, OUTPUT_DB, OUTPUT_DEF, OUTPUT_VERILOG,
+# OUTPUT_CHAINS, REPORT_DIR, STAGE_HOOK), the stages read:
 #
 #   PLANE_CHANNEL      channel between the partitions, um (at most 12)
 #   INGRESS_WIDTH      width of the ingress strip on the west edge, um
@@ -10,9 +11,15 @@
 #   BUFFER_CHANNEL     overlap-add channel between the two line buffer columns, um
 #   EGRESS_HEIGHT      room for the egress logic below the line buffers, um
 #   NOTCH_CLEARANCE    space between the north line buffers and the notch, um
+#   SRAM_CLOCK_ADVANCE how much earlier the line buffers are clocked than the registers, ps
+#   SOURCE_PITCH       spacing of the SoC grid's via points on the M7 straps, um
+#   SOURCE_OFFSET      the first column of them is on the first strap east of this x, um
+#   OUTPUT_SOURCES     the via points as sign-off's [power] sources
 #
-# The partitions come in as hard macros, from the abstract LEF and the slow-corner timing
-# model of the placed partition (flow/plane.mk).
+# The partitions come in as hard macros, from the abstract LEF and the timing models of the
+# routed partition (flow/plane.mk): the slow one up to placement, the slow and fast ones from
+# the clock tree on. Each model gives the insertion delay of the partition's clock tree, which
+# the top's tree is balanced against.
 
 include flow/plane.mk
 
@@ -34,9 +41,23 @@ TOP_LAYERS := M2-M7
 TOP_DENSITY := 0.60
 TOP_PLACE_HOOK ?=
 
+# CLOCK TREE AND REPAIR SETTINGS
+TOP_CLOCK_LAYERS := M4-M7
+TOP_CLOCK_SKEW := 30
+TOP_SETUP_MARGIN := 10
+TOP_HOLD_MARGIN := 10
+TOP_SRAM_CLOCK_ADVANCE := 50
+
+# ROUTING AND FINAL SETTINGS
+TOP_LAYER_ADJUSTMENTS := M2 0.25 M3 0.2 M4 0.1 M5 0.1
+TOP_FILL_CELLS := $(foreach vt,$(ASAP7_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_SOURCE_PITCH := 40
+TOP_SOURCE_OFFSET := 20
+
 TOP_PLANE_VIEWS := $(PLANE_DIR)/views/merge_plane.lef $(PLANE_DIR)/views/merge_plane_ss.lib
 TOP_MACRO_LEFS := $(ASAP7)/lef/fakeram7_256x256.lef $(PLANE_DIR)/views/merge_plane.lef
-TOP_LIBS := $(call asap7_cell_libs,SS) $(ASAP7_LIB)/fakeram7_256x256.lib $(PLANE_DIR)/views/merge_plane_ss.lib
+top_libs = $(call asap7_cell_libs,$(1)) $(ASAP7_LIB)/fakeram7_256x256.lib $(PLANE_DIR)/views/merge_plane_$(2).lib
+TOP_LIBS := $(call top_libs,SS,ss)
 
 top_env = PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
   CELL_LEFS="$(ASAP7_CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
@@ -45,6 +66,14 @@ top_env = PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
   BUFFER_CHANNEL=$(TOP_BUFFER_CHANNEL) EGRESS_HEIGHT=$(TOP_EGRESS) \
   NOTCH_CLEARANCE=$(TOP_NOTCH_CLEARANCE) MACRO_HALO="$(TOP_HALO)" ROUTING_LAYERS=$(TOP_LAYERS)
 top_settings = $(LAYOUT_TOOL) $(LAYOUT_VERSION) $(top_env)
+
+# From the clock tree on, setup and hold are repaired at both corners in one session, with
+# the partitions' slow and fast views.
+top_corner_env = $(top_env) SLOW_LIB_FILES="$(strip $(call top_libs,SS,ss))" \
+  FAST_LIB_FILES="$(strip $(call top_libs,FF,ff))" CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+top_corner_settings = $(LAYOUT_TOOL) $(LAYOUT_VERSION) $(top_corner_env)
+TOP_PLANE_TIMING := $(PLANE_DIR)/views/merge_plane_ss.lib $(PLANE_DIR)/views/merge_plane_ff.lib
 
 # STAGES
 $(call stamp,top-floorplan): flow/top/floorplan.tcl $(TOP_SYNTH) $(TOP_SDC) $(TOP_PLANE_VIEWS)
@@ -76,7 +105,7 @@ $(TOP_DIR)/4_pdn.odb: $(call stamp,top-pdn)
 	@$(top_env) INPUT_DB=$(TOP_DIR)/3_pins.odb OUTPUT_DB=$@ \
 	  $(call run_layout,flow/top/pdn.tcl,$(TOP_DIR)/4_pdn.log)
 
-$(call stamp,top-place): flow/top/place.tcl flow/picture.tcl $(TOP_DIR)/4_pdn.odb
+$(call stamp,top-place): flow/top/place.tcl flow/picture.tcl $(TOP_DIR)/4_pdn.odb $(TOP_PLANE_VIEWS)
 $(call stamp,top-place): STAGE_SETTINGS = $(top_settings) $(TOP_DENSITY) $(TOP_PLACE_HOOK)
 $(TOP_DIR)/5_place.odb: $(call stamp,top-place)
 	@mkdir -p $(TOP_DIR)/reports
@@ -88,12 +117,110 @@ $(TOP_DIR)/5_place.odb: $(call stamp,top-place)
 	@$(top_env) INPUT_DEF=$(TOP_DIR)/5_place.def OUTPUT_IMAGE=$(TOP_DIR)/5_place.png \
 	  IMAGE_RESOLUTION=0.25 $(call run_picture,$(TOP_DIR)/5_place_picture.log)
 
-$(TOP_DIR)/5_place.def $(TOP_DIR)/5_place.v $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb
+# Files that a stage writes beside its database get an empty recipe, so that make reads their
+# dates again once the stage has run and remakes what follows from them.
+$(TOP_DIR)/5_place.def $(TOP_DIR)/5_place.v $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb ;
+
+# The chains are stitched by the placed flops' places, and their order is written for the
+# scan shift simulation.
+$(call stamp,top-stitch): flow/top/scan_stitch.tcl flow/pin_rows.tcl $(TOP_DIR)/5_place.odb $(TOP_PLANE_VIEWS)
+$(call stamp,top-stitch): STAGE_SETTINGS = $(top_settings)
+$(TOP_DIR)/6_stitch.odb: $(call stamp,top-stitch)
+	@echo "layout: top scan chains"
+	@$(top_env) INPUT_DB=$(TOP_DIR)/5_place.odb OUTPUT_DB=$@ \
+	  OUTPUT_CHAINS=$(TOP_DIR)/scan_chains.txt \
+	  $(call run_layout,flow/top/scan_stitch.tcl,$(TOP_DIR)/6_stitch.log)
+
+$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/6_stitch.odb ;
+
+# CLOCK TREE
+# The trees of both clocks, balanced against the partitions' insertion delays, then setup and
+# hold repair on the built tree
+$(call stamp,top-cts): flow/top/cts.tcl flow/top/report_clocks.tcl flow/plane/report_stage.tcl \
+  $(TOP_DIR)/6_stitch.odb $(TOP_PLANE_TIMING)
+$(call stamp,top-cts): STAGE_SETTINGS = $(top_corner_settings) $(TOP_CLOCK_SKEW) $(TOP_SRAM_CLOCK_ADVANCE)
+$(TOP_DIR)/7_cts.odb: $(call stamp,top-cts)
+	@echo "layout: top clock tree"
+	@$(top_corner_env) CLOCK_SKEW=$(TOP_CLOCK_SKEW) SRAM_CLOCK_ADVANCE=$(TOP_SRAM_CLOCK_ADVANCE) \
+	  INPUT_DB=$(TOP_DIR)/6_stitch.odb OUTPUT_DB=$@ \
+	  $(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/7_cts.log)
+
+# ROUTING
+# Global routing with repair at both corners, then detailed routing, each a stage of its own
+# so that the router can be run again from the global routes.
+$(call stamp,top-grt): flow/top/global_route.tcl flow/top/load_corners.tcl flow/plane/report_stage.tcl \
+  $(TOP_DIR)/7_cts.odb $(TOP_PLANE_TIMING)
+$(call stamp,top-grt): STAGE_SETTINGS = $(top_corner_settings) $(TOP_LAYER_ADJUSTMENTS)
+$(TOP_DIR)/8_grt.odb: $(call stamp,top-grt)
+	@mkdir -p $(TOP_DIR)/reports
+	@echo "layout: top global route"
+	@$(top_corner_env) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
+	  INPUT_DB=$(TOP_DIR)/7_cts.odb OUTPUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports \
+	  $(call run_layout,flow/top/global_route.tcl,$(TOP_DIR)/8_grt.log)
+
+$(call stamp,top-route): flow/top/route.tcl flow/top/load_corners.tcl $(TOP_DIR)/8_grt.odb $(TOP_PLANE_TIMING)
+$(call stamp,top-route): STAGE_SETTINGS = $(top_corner_settings)
+$(TOP_DIR)/9_route.odb: $(call stamp,top-route)
+	@echo "layout: top detailed route"
+	@$(top_corner_env) INPUT_DB=$(TOP_DIR)/8_grt.odb OUTPUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports \
+	  $(call run_layout,flow/top/route.tcl,$(TOP_DIR)/9_route.log)
+
+# FINAL DATABASE
+# Fill, the final database, DEF and netlist, and the report on extracted wires
+$(call stamp,top-final): flow/top/final.tcl flow/top/load_corners.tcl flow/top/report_clocks.tcl \
+  flow/plane/report_stage.tcl $(TOP_DIR)/9_route.odb $(TOP_PLANE_TIMING)
+$(call stamp,top-final): STAGE_SETTINGS = $(top_corner_settings) $(TOP_FILL_CELLS)
+$(TOP_DIR)/final.odb: $(call stamp,top-final)
+	@echo "layout: top final database"
+	@$(top_corner_env) FILL_CELLS="$(TOP_FILL_CELLS)" \
+	  INPUT_DB=$(TOP_DIR)/9_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(TOP_DIR)/final.def \
+	  OUTPUT_VERILOG=$(TOP_DIR)/final.v \
+	  $(call run_layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
+
+# POWER SOURCES
+# The via points of the SoC grid on the top's M7 straps, as sign-off's [power] sources
+$(call stamp,top-sources): flow/top/power_sources.tcl $(TOP_DIR)/final.odb
+$(call stamp,top-sources): STAGE_SETTINGS = $(top_settings) $(TOP_SOURCE_PITCH) $(TOP_SOURCE_OFFSET)
+$(TOP_DIR)/power_sources.toml: $(call stamp,top-sources)
+	@$(top_env) INPUT_DB=$(TOP_DIR)/final.odb OUTPUT_SOURCES=$@ SOURCE_PITCH=$(TOP_SOURCE_PITCH) SOURCE_OFFSET=$(TOP_SOURCE_OFFSET) \
+	  $(call run_layout,flow/top/power_sources.tcl,$(TOP_DIR)/power_sources.log)
+
+# GDS
+# KLayout reads the DEF with the LEFs that the layout was made with; the technology file's
+# LEF paths count from the DEF's folder. The partitions come in as child cells from their own
+# routed GDS, the standard cells from the kit's. The SRAMs have no GDS and stay empty cells.
+TOP_CELL_GDS := $(foreach vt,$(ASAP7_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_PLANE_GDS := $(PLANE_DIR)/final.gds
+
+$(TOP_DIR)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt $(PLANE_DIR)/views/merge_plane.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(TOP_DIR) --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TOP_CELL_GDS) $(TOP_PLANE_GDS)
+	@echo "layout: top GDS"
+	@GDS_ALLOW_EMPTY='fakeram.*' $(call run_logged,klayout -zz -rd design_name=merge_engine \
+	  -rd in_def=$(TOP_DIR)/final.def -rd in_files="$(TOP_CELL_GDS) $(TOP_PLANE_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(TOP_DIR)/final_gds.log)
+
+# PICTURE
+# The routed top, and a copy about 600 pixels wide for the README
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/picture.tcl
+	@$(top_env) INPUT_DEF=$< OUTPUT_IMAGE=$@ IMAGE_RESOLUTION=0.25 \
+	  SMALL_IMAGE=$(TOP_DIR)/final_small.png SMALL_IMAGE_WIDTH=600 \
+	  $(call run_picture,$(TOP_DIR)/final_picture.log)
+
+$(TOP_DIR)/final_small.png: $(TOP_DIR)/final.png ;
 
 # TARGETS
-.PHONY: top-floorplan top-place top-check
+.PHONY: top-floorplan top-place top-cts top-route top-final top-check
 top-floorplan: $(TOP_DIR)/4_pdn.odb
 top-place: $(TOP_DIR)/5_place.odb
+top-cts: $(TOP_DIR)/7_cts.odb
+top-route: $(TOP_DIR)/9_route.odb
+top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/power_sources.toml
 
 top-check: $(TOP_DIR)/5_place.def
 	python3 flow/checks/floorplan_check.py --level top --def $< --settings flow/top.mk \

@@ -10,14 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 and M5 straps for the top's own cells, M6 straps that join the
-# partitions' M5 supply pins, and M7 straps that take the SoC grid's vias on a 40 um grid.
+# partitions' M5 supply pins, and M7 straps that take the SoC grid's vias. Each via point feeds
+# the partitions' and line buffers' current over a patch of M6 and M7 about 40 um across, so
+# both have the layers' widest straps at half the pitch that the top's own cells would need.
 # Via cuts between M6 and M7 are spread to 78 nm, as the V6 spacing rule needs.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 1.5 -snap_to_grid
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 20.0 -offset 5.0 -snap_to_grid \
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.7 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.0 -offset 5.0 -snap_to_grid \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,0 +1,33 @@
+set_thread_count 4
+
+source [file join [file dirname [info script]] load_corners.tcl]
+source [file join [file dirname [info script]] .. plane report_stage.tcl]
+
+# CAPACITY
+# M2 and M3 carry the pin access of the rows and of the line buffers' pins, so part of them
+# is kept back for the detailed router.
+foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# ROUTE AND REPAIR
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route, before repair"
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+detailed_placement
+check_placement
+
+# The repairs moved and added cells, so the nets are routed again.
+global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route"
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded
+
+write_db $::env(OUTPUT_DB)
