@@ -161,7 +161,8 @@ ci-early-plane: ci-place
 	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --early $(PLANE_PLACED_DEF) --out $(CI)/$(PLANE)-early; $(took)
 
 ci-early-top: ci-place
-	SECONDS=0; $(MAKE) --no-print-directory plane-views synth-top && $(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH) --out $(CI)/$(TOP)-early; $(took)
+	SECONDS=0; $(MAKE) --no-print-directory plane-views synth-top PLANE_VIEW_DB=$(PLANE_DIR)/5_place.odb PLANE_VIEW_SPEF= \
+	  && $(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH) --out $(CI)/$(TOP)-early; $(took)
 
 ci-targets: ci-place
 	SECONDS=0; $(MAKE) --no-print-directory plane-check; $(took)

@@ -40,10 +40,12 @@ LINE_BUFFER_CHANNEL_UM = (20.0, 28.0)
 NOTCH_WIDTH_SHARE = (0.25, 0.35)
 NOTCH_HEIGHT_SHARE = (0.30, 0.40)
 
-# Scan flops and the only plain flops allowed (reset synchronizers, at the top)
+# Scan flops and the only plain flops allowed: the reset synchronizers' asynchronous-reset
+# stages, at the top and in each partition (no scan flop has an asynchronous reset)
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 ANY_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 RESET_SYNC_FLOP = re.compile(r"^DFFASRHQNx1_ASAP7_75t_(R|L|SL)$")
+RESET_SYNC_STAGE = re.compile(r"(^|[./])u_(\w+_)?reset\\?[./]u_stage[12]$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 ROW_HEIGHT_UM = 0.27                      # asap7sc7p5t site
 
@@ -260,7 +262,7 @@ def check_scan(layout, level, failures):
             scan_flops += 1
             if layout.pin_of_net and (name, "SE") not in layout.pin_of_net:
                 unconnected.append(name)
-        elif level == "top" and RESET_SYNC_FLOP.match(master):
+        elif RESET_SYNC_FLOP.match(master) and RESET_SYNC_STAGE.search(name):
             continue
         else:
             plain.append("%s (%s)" % (name, master))
