@@ -179,7 +179,11 @@ signoff: signoff-top $(SIGNOFF_CHECKS)
 signoff-plane: plane-final
 	$(SIGNOFF) run signoff/$(PLANE).toml
 
+# The feed points are committed for the sign-off configuration and must equal the ones just
+# written from the routed top.
 signoff-top: signoff-plane top-final
+	cmp $(BUILD)/$(TOP)/layout/power_sources.toml signoff/$(TOP).sources.toml \
+	  || { echo "signoff/$(TOP).sources.toml differs from the routed top's feed points: copy it over"; exit 1; }
 	$(SIGNOFF) run signoff/$(TOP).toml
 
 .PHONY: clean

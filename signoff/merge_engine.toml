@@ -1,4 +1,4 @@
-include = "signoff/merge_engine.limits.toml"
+include = ["signoff/merge_engine.limits.toml", "signoff/merge_engine.sources.toml"]
 design = "designs/merge_engine.json"
 
 [files]
@@ -64,8 +64,8 @@ reason = "Gray pointers of the egress FIFO, one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "isp_rst_n"]
-reason = "each domain's synchronized reset, seen by the other side of the egress FIFO"
+from = ["core_reset_n", "isp_reset_n"]
+reason = "each domain's registered reset, seen through a two-flop synchronizer by the other side of the egress FIFO, which holds its pointer while the other domain is in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,7 +96,7 @@ reason = "q is a weighted mean of X / 4 over the burst and stays within +-32,767
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_plane0/scan_in[0]" = 0, "u_plane0/scan_in[1]" = 0, "u_plane0/scan_in[2]" = 0, "u_plane0/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops and stitched into the chains after global placement"
