@@ -17,7 +17,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_ring -grid core -layers {M4 M5} -widths {0.12 0.12} -spacings {0.072 0.072} -core_offsets 0.084
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 1.5 -snap_to_grid \
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 5.376 -offset 1.5 -snap_to_grid \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -18,8 +18,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 1.5 -snap_to_grid
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.7 -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.0 -offset 5.0 -snap_to_grid \
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.16 -offset 1.08 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 1.8 -offset 0.9 -snap_to_grid \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
