@@ -136,6 +136,7 @@ Cases of the second reading
    * - R4
      - The top's static drop check has no load figure for the four partitions.
      - medium
-     - The command's default for a hardened block is the power of that block's own run; the
-       top straps are sized for four partitions plus the line buffers.
-     - The top's static drop run (not run yet).
+     - The command's default for a hardened block is the power of that block's own run, so
+       the top counts 50.3 mW for each partition (239 mW in all). The partition's M5 pins were
+       widened and the top's M6 and M7 straps sized for that load.
+     - The top's static drop in its whole sign-off run: 2.33% against 2.4% (``top_07``).

@@ -122,8 +122,10 @@ Pins are on M4, ten tracks (0.48 um) apart, with one free place between buses:
      - 
 
 The power grid has M1 and M2 rails along the rows, an M4 and M5 ring in the core margin
-(0.12 um wide, 0.072 um apart, 0.084 um off the core), and vertical M5 straps (0.12 um wide,
-5.376 um pitch) that are the partition's supply pins. The SRAMs' M4 supply bars are joined to
+(0.12 um wide, 0.072 um apart, 0.084 um off the core), and vertical M5 straps (0.408 um wide,
+5.376 um pitch) that are the partition's supply pins. The pins are this wide because the top
+feeds each partition's whole current into them, and at 0.12 um the stretch of pin between the
+block's centre row and the nearest M6 strap of the top dropped 20 mV on its own (``top_07``). The SRAMs' M4 supply bars are joined to
 the M5 straps above them. M4 straps inside the core would run along the rails and block their
 via stacks to M5, so M4 carries only the ring's sides. Signals route on M2 to M5.
 
@@ -199,9 +201,14 @@ Pins:
      - x 263.0 to 298.0 um, under the overlap-add channel
 
 The power grid has M1 and M2 rails, M5 straps (0.12 um, 5.376 um pitch) over the top's own
-rows and the line buffers, M6 straps (0.288 um, 10.8 um pitch) that join the partitions' M5
-pins, and M7 straps (0.544 um, 20 um pitch) that are the top's supply pins and take the SoC
-grid's vias. Cuts between M6 and M7 are 0.078 um apart for the V6 spacing rule. Signals route
+rows and the line buffers, M6 straps (0.544 um, 2.16 um pitch) that join the partitions' M5
+pins, and M7 straps (0.544 um, 1.8 um pitch) that are the top's supply pins and take the SoC
+grid's vias. The four partitions draw 200 mW of the top's 239 mW, and the SoC feeds the top
+only at via points 40 um apart on M7, so the current of each point spreads over about 1,600
+um\ :sup:`2` of M6 and M7. Both layers therefore carry the widest straps they allow, a pair of
+nets every 2.16 and 1.8 um, which keeps the top's drop at 2.33% of its 2.4% share
+(``top_07``). M7 keeps about a third of its tracks for signals. At a 1.6 um pitch the router
+lost most of M7 and hold at FF failed after routing. Cuts between M6 and M7 are 0.078 um apart for the V6 spacing rule. Signals route
 on M2 to M7.
 
 

@@ -88,12 +88,15 @@ instance needs:
 
 - ``clk_core`` from the top's tree on its west edge, balanced with the top's registers at its
   port registers.
-- The top's synchronized core reset on ``rst_core_n`` (the partition has no synchronizer).
+- The top's synchronized core reset on ``rst_core_n``, which the partition's own reset
+  synchronizer takes again, so that it asserts with the pin and releases on the partition's
+  clock.
 - Its ``feed_*`` and ``cfg_*`` from registers in the top and its ``merged_*`` into registers
   in the top, with the handshake rules of ``doc/interface.rst``.
 - ``scan_en`` and its four chain inputs and outputs.
-- The top's M6 and M7 straps over it, joined to its M5 supply pins. The partition routes on M1
-  to M5 only.
+- The top's M6 and M7 straps over it, joined to its M5 supply pins (0.408 um straps at a
+  5.376 um pitch). The whole current of the partition, 50.3 mW at the sustained workload,
+  enters through those pins. The partition routes on M1 to M5 only.
 - Its LEF, Liberty (functional and scan shift at SS and FF), GDS and netlist views, which the
   partition's own build produces.
 

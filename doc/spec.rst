@@ -53,7 +53,8 @@ both clocks run at 100 MHz with ``scan_en`` high. There is no separate capture m
 
 Each reset pin goes through a reset synchronizer in its own domain that asserts
 asynchronously and releases synchronously. All other flops use synchronous reset, because
-no ASAP7 scan flop has an asynchronous clear. The partitions get the synchronized core reset.
+no ASAP7 scan flop has an asynchronous clear. The partitions get the synchronized core reset
+and pass it through a reset synchronizer of their own.
 Only control state is reset. Datapath registers have no reset.
 
 
@@ -785,8 +786,9 @@ SoC grid at via points on its M7 straps on a 40 um grid, and those points are it
 sources for sign-off.
 
 The static drop limit is 3% per rail in total. Since the drops of the two levels add, the
-partition is held to 0.6% from its own pins (we expect about 0.2%) and the top to 2.4% from
-its feed points. For the macros we count 2 mW per 256 x 32, 3 mW per 256 x 64 and 6 mW per
+partition is held to 0.6% from its own pins and the top to 2.4% from its feed points. The
+partition reads 0.57% and the top 2.33%, and ``doc/floorplan.rst`` gives the straps that reach
+these figures. For the macros we count 2 mW per 256 x 32, 3 mW per 256 x 64 and 6 mW per
 256 x 256.
 
 

@@ -213,7 +213,7 @@ $(PLANE_DIR)/final.gds: $(PLANE_DIR)/final.def $(PLANE_DIR)/klayout.lyt $(PLANE_
 $(PLANE_DIR)/final.png: $(PLANE_DIR)/final.def flow/picture.tcl
 	@echo "layout: partition picture"
 	@$(plane_env) INPUT_DEF=$< OUTPUT_IMAGE=$@ IMAGE_RESOLUTION=0.08 \
-	  SMALL_IMAGE=$(PLANE_DIR)/final_small.png SMALL_IMAGE_WIDTH=600 \
+	  SMALL_IMAGE=$(PLANE_DIR)/final_small.png SMALL_IMAGE_WIDTH=400 \
 	  $(call run_picture,$(PLANE_DIR)/final_picture.log)
 
 $(PLANE_DIR)/final_small.png: $(PLANE_DIR)/final.png ;
