@@ -3,3 +3,17 @@ plane_01,merge_plane,5cd30eb,synthesis,+4 (layout estimate),0,,,,6956,29177,plan
 top_01,merge_engine,5cd30eb,synthesis,-5 (layout estimate),,,,,,20081,plane_01_first_synthesis.rst
 plane_02,merge_plane,5cd30eb,placement,+19.8,0,,0 (worst spot 98%),,,30001,plane_02_first_placement.rst
 top_02,merge_engine,5cd30eb,placement,+119,0,,0 (worst spot 105%),,,,plane_02_first_placement.rst
+plane_03,merge_plane,1636e3e,clock tree (three ways of clocking the SRAMs),,,+21.5,,,,,plane_03_sram_clocks.rst
+plane_04,merge_plane,1636e3e,detailed route,+32.8,0,+10.0,0,0,4849,32014,plane_04_first_route.rst
+plane_05,merge_plane,1636e3e,whole sign-off (FAIL),+32.8,0,+10.0,0,0,4849,32014,plane_05_signoff.rst
+plane_06,merge_plane,1636e3e,detailed route (hold margin 6 ps),+34.7,0,+7.7,0,0,,,plane_06_hold_margin.rst
+plane_07,merge_plane,84e97a6,whole sign-off (PASS),+35.8,0,+9.6,0,0,4762,31071,plane_07_signoff_pass.rst
+top_03,merge_engine,061ba02,detailed route and sign-off slack,+77,0,+9.5,0,0,4710,32281,top_03_first_route.rst
+top_04,merge_engine,061ba02,detailed route,+81,0,+10.0,0,0,4578,29769,top_04_hold_and_line_buffer_clocks.rst
+top_05,merge_engine,bcc348e,whole sign-off (FAIL),+73,0,+9.5,0,0,4323,26567,top_05_whole_signoff.rst
+top_06,merge_engine,84e97a6,whole sign-off (FAIL),+124,0,+9.7,0,0,4370,26755,top_06_denser_grid_signoff.rst
+plane_08,merge_plane,2d2a9f7,whole sign-off (PASS),+35.4,0,+8.6,0,0,4753,30934,top_07_supply_grid_for_partition_current.rst
+top_07a,merge_engine,2d2a9f7 with M7 at 2.0 um,detailed route and static drop,+48.6 (layout),0,+10.9 (layout),0,0,,,top_07_supply_grid_for_partition_current.rst
+top_07b,merge_engine,2d2a9f7 with M7 at 1.6 um,detailed route and static drop,+48.9 (layout),0,-2.8 (layout),0 (5% of the die over 100%),0,,,top_07_supply_grid_for_partition_current.rst
+top_07c,merge_engine,2d2a9f7,detailed route and static drop,+28.8 (layout),0,+9.9 (layout),0 (4.8% of the die over 100%),0,4498,28184,top_07_supply_grid_for_partition_current.rst
+top_08,merge_engine,2d2a9f7,whole sign-off (PASS),+35.0,0,+8.8,0,0,4498,28184,top_08_signoff_pass.rst

@@ -1,4 +1,19 @@
 name,figure,value
+merge_engine,bench_cycles,42239
+merge_engine,bench_tile_cycles,2304
+merge_engine,cell_area_um2,4498.15
+merge_engine,core_area_um2,95869.6
+merge_engine,die_area_um2,97213.2
+merge_engine,excepted_endpoints,304
+merge_engine,exceptions,14
+merge_engine,hold_slack_ns,0.008773
+merge_engine,max_delays_ns,0.9
+merge_engine,period_ns,0.943
+merge_engine,power_mw,239.841
+merge_engine,setup_slack_ns,0.035028
+merge_engine,synth_cells,17988
+merge_engine,timed_endpoints,29426
+merge_engine,wire_length_um,282718
 merge_plane,bench_cycles,42239
 merge_plane,bench_tile_cycles,2304
 merge_plane,cell_area_um2,4762.37

@@ -43,7 +43,7 @@ scratch configuration, not committed):
      - Layout (flow's own figures)
    * - 2.0 um
      - 2.43% (VSS), VDD under 2.4%
-     - not kept
+     - setup +48.6 ps and hold +10.9 ps, congestion not recorded
    * - 1.6 um
      - 2.23%
      - M7 capacity fell to 15% of the old grid's, 5% of the die above 100% at global route,
