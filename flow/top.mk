@@ -174,10 +174,10 @@ $(TOP_DIR)/final.odb: $(call stamp,top-final)
 	@echo "layout: top final database"
 	@$(top_corner_env) FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  INPUT_DB=$(TOP_DIR)/9_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(TOP_DIR)/final.def \
-	  OUTPUT_VERILOG=$(TOP_DIR)/final.v \
+	  OUTPUT_VERILOG=$(TOP_DIR)/final.v OUTPUT_SPEF=$(TOP_DIR)/final.spef \
 	  $(call run_layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
 
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb ;
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 
 # POWER SOURCES
 # The via points of the SoC grid on the top's M7 straps, as sign-off's [power] sources
@@ -220,7 +220,8 @@ top-floorplan: $(TOP_DIR)/4_pdn.odb
 top-place: $(TOP_DIR)/5_place.odb
 top-cts: $(TOP_DIR)/7_cts.odb
 top-route: $(TOP_DIR)/9_route.odb
-top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds $(TOP_DIR)/final.png $(TOP_DIR)/power_sources.toml
+top-final: $(TOP_DIR)/final.def $(TOP_DIR)/final.spef $(TOP_DIR)/final.gds $(TOP_DIR)/final.png \
+  $(TOP_DIR)/power_sources.toml
 
 top-check: $(TOP_DIR)/5_place.def
 	python3 flow/checks/floorplan_check.py --level top --def $< --settings flow/top.mk \

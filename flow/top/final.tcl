@@ -28,6 +28,7 @@ write_verilog $::env(OUTPUT_VERILOG)
 
 # REPORTS ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+write_spef $::env(OUTPUT_SPEF)
 report_stage "final"
 report_macro_clocks
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
