@@ -236,7 +236,9 @@ Throughput and latency
 
 With the egress drained and the ingress supplying a beat in each cycle, a partition takes
 (N + 1) x 256 ``clk_core`` cycles per tile in steady state. A stripe costs three passes (768
-cycles) more than its tiles, because of the idle and inverse passes at its end. The blocks of
+cycles) more than its tiles, for the idle, inverse and wait passes at its end, when the next
+stripe's first beat is in the feed buffer as the wait pass ends. Otherwise a second wait pass
+runs, and the stripe costs at least four passes (1,024 cycles). The blocks of
 tile (t, g) come out while tile (t, g + 1) is received, or during the passes that end the
 stripe.
 

@@ -258,14 +258,17 @@ End of a stripe and the first tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top marks the last tile of a stripe on ``feed_last_tile``. After that tile's FN the row
-engine runs an idle pass in place of the missing F1, then I of the last tile, then two more
-idle passes. The first lets the column engine start that I pass, and the second covers the
-54 cycles by which the column engine trails the row engine, so that the last merged sample
-leaves before the sequencer waits for the next tile. The first tile of a run, after a
-reset or after a stripe has ended, gets an idle pass in place of its I pass. Idle passes write
-nothing and produce no merged output.
+engine runs an idle pass in place of the missing F1, then I of the last tile, then a wait
+pass. The wait pass covers the 54 cycles by which the column engine trails the row engine,
+so that the last merged sample leaves before the sequencer waits for the next tile. If the
+next tile's first beat is in the feed buffer when the wait pass ends, that tile starts at
+once. Otherwise a second wait pass runs, and the sequencer holds at its last slot until the
+beat arrives. The first tile of a run, after a reset or after a stripe has ended, gets an idle
+pass in place of its I pass. Idle and wait passes write nothing and produce no merged output.
 
-A stripe therefore costs four passes (1,024 cycles) more than its tiles.
+A stripe therefore costs three passes (768 cycles) more than its tiles when the next stripe
+follows without a gap, and at least four (1,024 cycles) when the feed buffer is empty at the
+end of the first wait pass.
 
 Configuration is sampled at the first beat of each tile and travels with the tile through the
 feed buffer and the pass tags.
