@@ -82,6 +82,11 @@ load_ff = 5.0
 [power.macro_mw]
 fakeram7_256x256 = 6.0
 
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # notched outline around four partitions and the line buffers
+max = 98200
+
 # THROUGHPUT
 [[goal]]
 figure = "bench_tile_cycles"       # steady-state cycles per 16 x 16 tile, bursts of 8 frames

@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.030]
 [power.macro_mw]
 fakeram7_256x32 = 2.0
 fakeram_256x64 = 3.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # rectangle sized at 52% starting utilization of the frozen netlist
+max = 14100
