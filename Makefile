@@ -128,6 +128,23 @@ $(BUILD)/equiv/$(PLANE)-place/passed: $(call stamp,equiv-$(PLANE)-place)
 	$(EQUIV) $(PLANE) $(PLANE_PLACED_V) $(PLANE_SYNTH_DIR)/stages $(PLANE_SYNTH_DIR)/files.f $(@D) $(PLANE_EQUIV_ARGS)
 	touch $@
 
+# ALIGNMENT REJECT REVISION
+# The revision is the frozen RTL and testbench with the patches in eco/ applied to a copy, so
+# that rtl/ and tb/ keep building the base.
+REJECT_SRC = $(BUILD)/reject/src
+REJECT_PATCHES = eco/reject_rtl.patch eco/reject_tb.patch
+
+$(call stamp,reject-src): $(shell git ls-files rtl tb 2>/dev/null || find rtl tb -type f) $(wildcard $(REJECT_PATCHES))
+$(REJECT_SRC)/applied: $(call stamp,reject-src)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	for patch in $(wildcard $(REJECT_PATCHES)); do patch --quiet -p1 -d $(@D) < $$patch; done
+	touch $@
+
+.PHONY: reject-src
+reject-src: $(REJECT_SRC)/applied
+
 # BENCH
 .PHONY: bench
 bench:
