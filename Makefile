@@ -145,6 +145,28 @@ $(REJECT_SRC)/applied: $(call stamp,reject-src)
 .PHONY: reject-src
 reject-src: $(REJECT_SRC)/applied
 
+# The revision's partition is synthesized from the patched copy with the base's script and
+# settings. Its file list is read from the design description when the copy exists. The top's
+# logic does not change, so the top keeps the base's netlist.
+REJECT_PLANE_SYNTH_DIR = $(BUILD)/$(PLANE)_reject/synth
+REJECT_PLANE_SYNTH := $(REJECT_PLANE_SYNTH_DIR)/$(PLANE).v
+
+$(call stamp,synth-$(PLANE)-reject): $(call stamp,reject-src) $(REJECT_SRC)/applied designs/$(PLANE)_reject.json \
+  $(PLANE_SDC) $(PLANE_MACRO_LIBS) $(TOOLS_FILES)
+$(call stamp,synth-$(PLANE)-reject): STAGE_SETTINGS = $(SYNTH_VERSION) $(PLANE_SYNTH_ARGS) $(SYNTH_ARGS)
+$(REJECT_PLANE_SYNTH): $(call stamp,synth-$(PLANE)-reject)
+	mkdir -p $(@D)
+	printf '%s\n' $(call design_files,designs/$(PLANE)_reject.json) > $(@D)/files.f
+	$(SYNTH) $(PLANE_SYNTH_ARGS) $(SYNTH_ARGS) out $(@D) files $(@D)/files.f > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|Warning' $(@D)/synth.log || true
+
+.PHONY: synth-reject
+synth-reject: $(REJECT_PLANE_SYNTH)
+
+# The partition's ECO on the base's routed database, and the top's GDS with it
+include flow/eco.mk
+
 # BENCH
 .PHONY: bench
 bench:
@@ -205,4 +227,4 @@ signoff-top: signoff-plane top-final
 
 .PHONY: clean
 clean:
-	rm -rf $(PLANE_SYNTH_DIR) $(TOP_SYNTH_DIR) $(BUILD)/equiv $(BUILD)/stamps $(CI) $(BUILD)/bench
+	rm -rf $(PLANE_SYNTH_DIR) $(TOP_SYNTH_DIR) $(REJECT_PLANE_SYNTH_DIR) $(BUILD)/equiv $(BUILD)/stamps $(CI) $(BUILD)/bench

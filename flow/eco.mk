@@ -1,0 +1,167 @@
+# Alignment reject revision: an ECO on the routed base partition, and the top rebuilt around
+# it. The partition's stages run flow/eco/STAGE.tcl, or the base's own script where the step is
+# the same, in the layout tool and save a database each, so that any of them can run again
+# from the one before. Besides the variables of flow/plane.mk they read:
+#
+#   PATCH              the netlist patch as Tcl lists, written by flow/eco/netlist_patch.py
+#   INPUT_CHAINS       the base's scan chain order
+#   INPUT_TOUCHED      nets whose pins changed in the stages before, one a line
+#   INPUT_NEW_CELLS    cells that the change added, one a line
+#   OUTPUT_TOUCHED     the same list, with the stage's own nets added
+#   OUTPUT_NEW_CELLS   the same list, with the stage's own cells added
+#   ECO_DETOUR         wire, um, that a new cell may add to sit in the reserved area
+#
+# The top's reject revision is the base top's routed layout with the reject partition's
+# views: only its GDS is merged again.
+
+ifndef ECO_MK
+ECO_MK := 1
+
+include flow/plane.mk
+
+REJECT_PLANE_SYNTH ?= build/merge_plane_reject/synth/merge_plane.v
+REJECT_DIR ?= build/merge_plane_reject/layout
+REJECT_TOP_DIR ?= build/merge_engine_reject/layout
+TOP_DIR ?= build/merge_engine/layout
+
+# PATCH SETTINGS
+ECO_PREFIX := reject
+ECO_DETOUR := 10
+
+eco_env = $(plane_corner_env) PATCH=$(REJECT_DIR)/patch.tcl ECO_DETOUR=$(ECO_DETOUR) \
+  LAYER_ADJUSTMENTS="$(PLANE_LAYER_ADJUSTMENTS)"
+eco_settings = $(plane_corner_settings) $(ECO_DETOUR) $(PLANE_LAYER_ADJUSTMENTS)
+
+# NETLIST PATCH
+# The new netlist's changed cones against the netlist of the routed base
+$(call stamp,eco-netlist): flow/eco/netlist_patch.py $(REJECT_PLANE_SYNTH) $(PLANE_DIR)/final.v
+$(call stamp,eco-netlist): STAGE_SETTINGS = $(call plane_libs,SS) $(ECO_PREFIX)
+$(REJECT_DIR)/patch.tcl: $(call stamp,eco-netlist)
+	@mkdir -p $(@D)
+	@echo "eco: netlist patch"
+	@$(call run_logged,python3 flow/eco/netlist_patch.py --new $(REJECT_PLANE_SYNTH) \
+	  --base $(PLANE_DIR)/final.v $(foreach lib,$(call plane_libs,SS),--liberty $(lib)) \
+	  --prefix $(ECO_PREFIX) --out $@,$(REJECT_DIR)/patch.log)
+	@grep -v '^PATCH changed' $(REJECT_DIR)/patch.log
+
+# STAGES
+$(call stamp,eco-patch): flow/eco/patch.tcl $(REJECT_DIR)/patch.tcl $(PLANE_DIR)/final.odb \
+  $(PLANE_DIR)/scan_chains.txt
+$(call stamp,eco-patch): STAGE_SETTINGS = $(eco_settings)
+$(REJECT_DIR)/1_patch.odb: $(call stamp,eco-patch)
+	@echo "eco: cones, new registers and scan chains"
+	@$(eco_env) INPUT_DB=$(PLANE_DIR)/final.odb OUTPUT_DB=$@ \
+	  INPUT_CHAINS=$(PLANE_DIR)/scan_chains.txt OUTPUT_CHAINS=$(REJECT_DIR)/scan_chains.txt \
+	  OUTPUT_TOUCHED=$(REJECT_DIR)/1_touched.txt OUTPUT_NEW_CELLS=$(REJECT_DIR)/1_new_cells.txt \
+	  $(call run_layout,flow/eco/patch.tcl,$(REJECT_DIR)/1_patch.log)
+
+$(REJECT_DIR)/scan_chains.txt $(REJECT_DIR)/1_touched.txt $(REJECT_DIR)/1_new_cells.txt: $(REJECT_DIR)/1_patch.odb ;
+
+$(call stamp,eco-place): flow/eco/place.tcl flow/plane/load_corners.tcl flow/plane/report_stage.tcl \
+  $(REJECT_DIR)/1_patch.odb $(REJECT_DIR)/1_touched.txt $(REJECT_DIR)/1_new_cells.txt
+$(call stamp,eco-place): STAGE_SETTINGS = $(eco_settings)
+$(REJECT_DIR)/2_place.odb: $(call stamp,eco-place)
+	@echo "eco: placement and repair of the change"
+	@$(eco_env) INPUT_DB=$(REJECT_DIR)/1_patch.odb OUTPUT_DB=$@ \
+	  INPUT_TOUCHED=$(REJECT_DIR)/1_touched.txt INPUT_NEW_CELLS=$(REJECT_DIR)/1_new_cells.txt \
+	  OUTPUT_TOUCHED=$(REJECT_DIR)/2_touched.txt OUTPUT_NEW_CELLS=$(REJECT_DIR)/2_new_cells.txt \
+	  $(call run_layout,flow/eco/place.tcl,$(REJECT_DIR)/2_place.log)
+
+$(REJECT_DIR)/2_touched.txt $(REJECT_DIR)/2_new_cells.txt: $(REJECT_DIR)/2_place.odb ;
+
+$(call stamp,eco-grt): flow/eco/global_route.tcl flow/plane/load_corners.tcl flow/plane/report_stage.tcl \
+  $(REJECT_DIR)/2_place.odb $(REJECT_DIR)/2_touched.txt
+$(call stamp,eco-grt): STAGE_SETTINGS = $(eco_settings)
+$(REJECT_DIR)/3_grt.odb: $(call stamp,eco-grt)
+	@mkdir -p $(REJECT_DIR)/reports
+	@echo "eco: global route of the touched nets"
+	@$(eco_env) INPUT_DB=$(REJECT_DIR)/2_place.odb OUTPUT_DB=$@ REPORT_DIR=$(REJECT_DIR)/reports \
+	  INPUT_TOUCHED=$(REJECT_DIR)/2_touched.txt \
+	  $(call run_layout,flow/eco/global_route.tcl,$(REJECT_DIR)/3_grt.log)
+
+$(call stamp,eco-route): flow/plane/route.tcl flow/plane/load_corners.tcl $(REJECT_DIR)/3_grt.odb
+$(call stamp,eco-route): STAGE_SETTINGS = $(eco_settings)
+$(REJECT_DIR)/4_route.odb: $(call stamp,eco-route)
+	@echo "eco: detailed route"
+	@$(eco_env) INPUT_DB=$(REJECT_DIR)/3_grt.odb OUTPUT_DB=$@ REPORT_DIR=$(REJECT_DIR)/reports \
+	  $(call run_layout,flow/plane/route.tcl,$(REJECT_DIR)/4_route.log)
+
+# FINAL DATABASE
+# The base's own final stage: fill, database, DEF, netlist and extraction
+$(call stamp,eco-final): flow/plane/final.tcl flow/plane/load_corners.tcl flow/plane/report_stage.tcl \
+  $(REJECT_DIR)/4_route.odb
+$(call stamp,eco-final): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_FILL_CELLS)
+$(REJECT_DIR)/final.odb: $(call stamp,eco-final)
+	@echo "eco: final database"
+	@$(plane_corner_env) FILL_CELLS="$(PLANE_FILL_CELLS)" \
+	  INPUT_DB=$(REJECT_DIR)/4_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(REJECT_DIR)/final.def \
+	  OUTPUT_VERILOG=$(REJECT_DIR)/final.v OUTPUT_SPEF=$(REJECT_DIR)/final.spef \
+	  $(call run_layout,flow/plane/final.tcl,$(REJECT_DIR)/final.log)
+
+$(REJECT_DIR)/final.def $(REJECT_DIR)/final.v $(REJECT_DIR)/final.spef: $(REJECT_DIR)/final.odb ;
+
+# GDS AND PICTURE
+$(REJECT_DIR)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(REJECT_DIR) --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(PLANE_MACRO_LEFS)
+
+$(REJECT_DIR)/final.gds: $(REJECT_DIR)/final.def $(REJECT_DIR)/klayout.lyt $(PLANE_CELL_GDS)
+	@echo "eco: partition GDS"
+	@GDS_ALLOW_EMPTY='fakeram.*' $(call run_logged,klayout -zz -rd design_name=merge_plane \
+	  -rd in_def=$(REJECT_DIR)/final.def -rd in_files="$(PLANE_CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(REJECT_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(REJECT_DIR)/final_gds.log)
+
+$(REJECT_DIR)/final.png: $(REJECT_DIR)/final.def flow/picture.tcl
+	@$(plane_env) INPUT_DEF=$< OUTPUT_IMAGE=$@ IMAGE_RESOLUTION=0.08 \
+	  $(call run_picture,$(REJECT_DIR)/final_picture.log)
+
+# TIMING VIEWS FOR THE TOP
+# As the base's: one corner a session, from the SDC without its driving cells, and the
+# abstract LEF from the slow session.
+REJECT_VIEW_STAMPS := $(foreach corner,ss tt ff,$(call stamp,eco-views-$(corner)))
+$(REJECT_VIEW_STAMPS): flow/plane/abstract.tcl $(REJECT_DIR)/final.odb $(REJECT_DIR)/final.spef
+$(REJECT_VIEW_STAMPS): STAGE_SETTINGS = $(plane_settings)
+
+$(REJECT_DIR)/views/merge_plane_%.lib: $(call stamp,eco-views-%)
+	@mkdir -p $(@D)
+	@echo "eco: partition views, $*"
+	@$(plane_env) LIB_FILES="$(strip $(call plane_libs,$(corner_$*)))" \
+	  SDC_NO_DRIVERS=1 INPUT_DB=$(REJECT_DIR)/final.odb INPUT_SPEF=$(REJECT_DIR)/final.spef \
+	  LIBRARY_NAME=merge_plane_$* OUTPUT_LIB=$@ $(if $(filter ss,$*),OUTPUT_LEF=$(REJECT_DIR)/views/merge_plane.lef) \
+	  $(call run_layout,flow/plane/abstract.tcl,$(REJECT_DIR)/views/$*.log)
+
+$(REJECT_DIR)/views/merge_plane.lef: $(REJECT_DIR)/views/merge_plane_ss.lib ;
+
+REJECT_VIEWS := $(REJECT_DIR)/views/merge_plane.lef \
+  $(foreach corner,ss tt ff,$(REJECT_DIR)/views/merge_plane_$(corner).lib)
+
+# TOP GDS
+# The base top's DEF with the reject partition's GDS in place of the base's. KLayout finds
+# the LEFs from the DEF's folder, which is the base top's.
+REJECT_TOP_LEFS := $(ASAP7)/lef/fakeram7_256x256.lef $(REJECT_DIR)/views/merge_plane.lef
+
+$(REJECT_TOP_DIR)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt $(REJECT_DIR)/views/merge_plane.lef
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(TOP_DIR) --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(REJECT_TOP_LEFS)
+
+$(REJECT_TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(REJECT_TOP_DIR)/klayout.lyt $(PLANE_CELL_GDS) $(REJECT_DIR)/final.gds
+	@echo "eco: top GDS with the reject partition"
+	@GDS_ALLOW_EMPTY='fakeram.*' $(call run_logged,klayout -zz -rd design_name=merge_engine \
+	  -rd in_def=$(TOP_DIR)/final.def -rd in_files="$(PLANE_CELL_GDS) $(REJECT_DIR)/final.gds" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(REJECT_TOP_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(REJECT_TOP_DIR)/final_gds.log)
+
+# TARGETS
+.PHONY: reject-patch reject-place reject-route reject-plane-final reject-top-final reject-final
+reject-patch: $(REJECT_DIR)/1_patch.odb
+reject-place: $(REJECT_DIR)/2_place.odb
+reject-route: $(REJECT_DIR)/4_route.odb
+reject-plane-final: $(REJECT_DIR)/final.def $(REJECT_DIR)/final.gds $(REJECT_DIR)/final.png $(REJECT_VIEWS) \
+  $(REJECT_DIR)/final.spef $(REJECT_DIR)/scan_chains.txt
+reject-top-final: $(REJECT_TOP_DIR)/final.gds
+reject-final: reject-plane-final reject-top-final
+
+endif
