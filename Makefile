@@ -174,21 +174,32 @@ bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only design,bench --out $(BUILD)/bench/$(TOP)
 
 # CI
-# Every landing: the benches with their coverage and mutants, the partition through global placement and its proof against
-# the RTL, each level's constraints on its placed or synthesized design (the top timed by the
-# placed partition's view), the floorplan and scan targets, and the model's own tests. Each
-# step prints its time.
+# Every landing: the benches of both revisions with their coverage and mutants, the partition
+# through global placement and its proof against the RTL, each level's constraints on its placed
+# or synthesized design (the top timed by the placed partition's view), the floorplan and scan
+# targets, and the model's own tests. Each step prints its time.
 CI = $(BUILD)/ci
 took = echo "$@: $$SECONDS s"
 
-.PHONY: ci ci-bench-plane ci-bench-top ci-place ci-equiv ci-early-plane ci-early-top ci-targets ci-model
-ci: ci-bench-plane ci-bench-top ci-equiv ci-early-plane ci-early-top ci-targets ci-model
+.PHONY: ci ci-bench-plane ci-bench-top ci-bench-plane-reject ci-bench-top-reject ci-place ci-equiv ci-early-plane \
+  ci-early-top ci-targets ci-model
+ci: ci-bench-plane ci-bench-top ci-bench-plane-reject ci-bench-top-reject ci-equiv ci-early-plane ci-early-top \
+  ci-targets ci-model
 
 ci-bench-plane:
 	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --only lock,design,bench,coverage,mutants --out $(CI)/$(PLANE)-bench; $(took)
 
 ci-bench-top:
 	SECONDS=0; $(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI)/$(TOP)-bench; $(took)
+
+# The reject revision's benches run on the patched copy of the sources.
+ci-bench-plane-reject: reject-src
+	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE)_reject.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI)/$(PLANE)_reject-bench; $(took)
+
+ci-bench-top-reject: reject-src
+	SECONDS=0; $(SIGNOFF) run signoff/$(TOP)_reject.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI)/$(TOP)_reject-bench; $(took)
 
 ci-place:
 	SECONDS=0; $(MAKE) --no-print-directory plane-place; $(took)
@@ -211,9 +222,11 @@ ci-model:
 
 # SIGN-OFF
 # Outside CI: every level from a clean checkout to GDS, the sign-off command on each, then the
-# project's own checks, which the other makefiles add to SIGNOFF_CHECKS.
-.PHONY: signoff signoff-plane signoff-top
-signoff: signoff-top $(SIGNOFF_CHECKS)
+# project's own checks, which the other makefiles add to SIGNOFF_CHECKS. The reject revision
+# follows the base: its ECO stage on the base's final database, its two configurations and the
+# same checks on it.
+.PHONY: signoff signoff-plane signoff-top signoff-reject-plane signoff-reject-top
+signoff: signoff-top $(SIGNOFF_CHECKS) signoff-reject-top check-reject
 
 signoff-plane: plane-final
 	$(SIGNOFF) run signoff/$(PLANE).toml
@@ -224,6 +237,12 @@ signoff-top: signoff-plane top-final
 	cmp $(BUILD)/$(TOP)/layout/power_sources.toml signoff/$(TOP).sources.toml \
 	  || { echo "signoff/$(TOP).sources.toml differs from the routed top's feed points: copy it over"; exit 1; }
 	$(SIGNOFF) run signoff/$(TOP).toml
+
+signoff-reject-plane: signoff-top $(SIGNOFF_CHECKS) reject-plane-final
+	$(SIGNOFF) run signoff/$(PLANE)_reject.toml
+
+signoff-reject-top: signoff-reject-plane reject-top-final
+	$(SIGNOFF) run signoff/$(TOP)_reject.toml
 
 .PHONY: clean
 clean:

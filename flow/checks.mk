@@ -3,12 +3,21 @@ CHECKS_MK := 1
 
 include flow/asap7.mk
 
-CHECKS_DIR = $(BUILD)/checks
+# REVISION
+# The checks read the base revision, or with REVISION=reject the alignment reject revision:
+# the partition from its ECO stage inside the base top's layout, and both levels' own sign-off
+# runs and design descriptions.
+REVISION ?= base
+revision_suffix = $(if $(filter reject,$(REVISION)),_reject)
+PLANE_NAME = $(PLANE)$(revision_suffix)
+TOP_NAME = $(TOP)$(revision_suffix)
+
+CHECKS_DIR = $(BUILD)/checks$(if $(revision_suffix),/$(REVISION))
 CELL_MODELS = $(ASAP7)/verilog/stdcell
 PLANE_MODELS = tb/models/fakeram7_256x32.v tb/models/fakeram_256x64.v
 TOP_MODELS = $(PLANE_MODELS) tb/models/fakeram7_256x256.v
 RTL_MODELS = tb/models/asap7_cells.sv
-PLANE_VIEW_LEF = $(BUILD)/$(PLANE)/layout/views/$(PLANE).lef
+PLANE_VIEW_LEF = $(PLANE_LAYOUT)/views/$(PLANE).lef
 
 # The simulator's and the layout tool's commands and options come from tools/tools.mk.
 check_tools = SIM="$(SIM)" SIM_CHECK_ARGS="$(SIM_CHECK_ARGS)" SIM_NETLIST_ARGS="$(SIM_NETLIST_ARGS)" \
@@ -17,7 +26,7 @@ check_tools = SIM="$(SIM)" SIM_CHECK_ARGS="$(SIM_CHECK_ARGS)" SIM_NETLIST_ARGS="
 # INPUTS
 # Final netlists and layouts of each level, the chain descriptions that scan stitching writes
 # beside them, and what the sign-off command leaves of each level.
-PLANE_LAYOUT = $(BUILD)/$(PLANE)/layout
+PLANE_LAYOUT = $(BUILD)/$(PLANE_NAME)/layout
 TOP_LAYOUT = $(BUILD)/$(TOP)/layout
 PLANE_FINAL_V ?= $(PLANE_LAYOUT)/final.v
 TOP_FINAL_V ?= $(TOP_LAYOUT)/final.v
@@ -27,8 +36,8 @@ PLANE_SCAN_NETLIST ?= $(PLANE_FINAL_V)
 TOP_SCAN_NETLIST ?= $(TOP_FINAL_V)
 PLANE_CHAINS ?= $(PLANE_LAYOUT)/scan_chains.txt
 TOP_CHAINS ?= $(TOP_LAYOUT)/scan_chains.txt
-PLANE_SIGNOFF_OUT = $(BUILD)/signoff/$(PLANE)
-TOP_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+PLANE_SIGNOFF_OUT = $(BUILD)/signoff/$(PLANE_NAME)
+TOP_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP_NAME)
 
 # SCAN SHIFT
 # Every chain of each level is shifted in its final netlist. The top's chains run through the
@@ -60,8 +69,8 @@ xprop_netlist = $(check_tools) python3 flow/checks/xprop.py --level $(1) \
 check-xprop: check-xprop-rtl check-xprop-final
 
 check-xprop-rtl:
-	$(call xprop_rtl,plane,$(PLANE),$(PLANE_MODELS))
-	$(call xprop_rtl,top,$(TOP),$(TOP_MODELS))
+	$(call xprop_rtl,plane,$(PLANE_NAME),$(PLANE_MODELS))
+	$(call xprop_rtl,top,$(TOP_NAME),$(TOP_MODELS))
 
 check-xprop-synth: check-xprop-rtl
 	$(call xprop_netlist,plane,$(PLANE_SYNTH),$(PLANE_MODELS),synth)
@@ -135,11 +144,18 @@ check-targets-placed:
 	$(call targets_layout,$(PLANE_LAYOUT)/5_place.def,$(TOP_LAYOUT)/5_place.def); \
 	exit $$missed
 
+# REJECT REVISION
+# The same checks on the reject revision, every one measured before the run fails
+.PHONY: check-reject
+check-reject:
+	$(MAKE) --no-print-directory --keep-going REVISION=reject check-scan check-xprop check-flat check-targets
+
 # SIGN-OFF
 # Under make signoff the checks read what the layout and the sign-off command have just built.
 SIGNOFF_CHECKS += check-scan check-xprop check-flat check-targets
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 check-scan-plane check-scan-top check-xprop-rtl check-xprop-final check-flat check-targets: signoff-top
+check-reject: signoff-reject-top
 endif
 
 endif
