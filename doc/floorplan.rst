@@ -3,10 +3,11 @@ Floorplan
 
 These notes derive the sizes and margins that the layout scripts in ``flow/`` build, for the
 partition ``merge_plane`` and the top level ``merge_engine``. The plan behind them is the
-Floorplan section of the specification. The partition's figures come from its current
-synthesis (29,177 cells) and its layout, the top's from the first synthesis (18,207 cells) and
-its placement. Every timing figure runs through the SRAMs' typical-only views and is an
-estimate.
+Floorplan section of the specification. Sizes and places come from the build of commit
+2d2a9f7, whose sign-off runs are ``plane_08`` and ``top_08`` (partition synthesis 29,067
+cells, top 17,988), and are the only statement of them in the documents. Placement figures
+below come from the runs that they name. Every timing figure runs through the SRAMs'
+typical-only views and is an estimate.
 
 
 Grids
@@ -30,8 +31,8 @@ Partition
 ---------
 
 The core is sized from the netlist area at the starting utilization, with the height over
-width fixed at 1.45. That gives a partition of about 142 um, so that two partitions and a
-channel make a top about 299 um high, whose lower 65% (under the notch) holds the two line
+width fixed at 1.45. That gives a partition 142.02 um high, so that two partitions and a
+channel make a top 298.35 um high, whose lower 65% (under the notch) holds the two line
 buffers and the egress logic (195.75 um).
 
 .. list-table::
@@ -41,17 +42,17 @@ buffers and the egress logic (195.75 um).
      - Derivation
      - Value
    * - netlist area
-     - 4,204 um\ :sup:`2` of cells and 2,809 um\ :sup:`2` of SRAMs
-     - 7,013 um\ :sup:`2`
+     - 4,192.9 um\ :sup:`2` of cells and 2,808.9 um\ :sup:`2` of SRAMs
+     - 7,001.8 um\ :sup:`2`
    * - core area
-     - 7,013 / 0.52
-     - 13,486 um\ :sup:`2`
+     - 7,001.8 / 0.52
+     - 13,465 um\ :sup:`2`
    * - core
-     - width sqrt(13,486 / 1.45), rounded up to sites, then rows
-     - 96.444 x 139.860 um
+     - width sqrt(13,465 / 1.45), rounded up to sites, then rows
+     - 96.390 x 139.860 um
    * - die
      - core plus 1.08 um on each side
-     - 98.604 x 142.020 um
+     - 98.550 x 142.020 um (13,996.1 um\ :sup:`2`)
 
 Macros, all FIXED and never rotated:
 
@@ -77,8 +78,8 @@ Macros, all FIXED and never rotated:
      - 
      - south, y 3.264 um
 
-- The accumulator block is 8.36 + 19.98 + 16.72 = 45.06 um wide. The channel (x 60.804 to
-  80.784 um) holds the read cycle with its holding and tail registers.
+- The accumulator block is 8.36 + 19.98 + 16.72 = 45.06 um wide. The channel (x 60.750 to
+  80.730 um) holds the read cycle with its holding and tail registers.
 - The north and south macros stand 2.16 um (one row halo) in from the core edge. That strip
   has no rows and, with the 1.08 um core margin, is the routing corridor out of the channels'
   outer mouths. With the macros flush with the core edge, the global route estimate found
@@ -145,29 +146,29 @@ The top is built west to east from the partition's size:
      - west of the array
      - 12 um
    * - partition array
-     - 2 x 99.036 + 11.988 by 2 x 142.560 + 12.000, channels rounded down to the grid
-     - 210.1 x 297.1 um
+     - 2 x 98.550 + 11.994 by 2 x 142.020 + 11.964, channels rounded down to the grid
+     - 209.094 x 296.004 um
    * - array gap
      - room for the overlap-add logic and repeaters to the line buffers
-     - 12 um
+     - 12.042 um
    * - line buffer block
      - 2 x 33.25 + 24.014 by 2 x 84 + 2.16
-     - 90.5 x 170.2 um
+     - 90.514 x 170.160 um
    * - egress logic
      - below the line buffers
      - 20 um
    * - die
-     - 
-     - 326.808 x 299.430 um
+     - bounding rectangle
+     - 325.836 x 298.350 um (97,213.2 um\ :sup:`2`)
    * - notch
      - east of the array gap, 4.32 um above the line buffers
-     - 92.718 x 103.680 um (28% of width, 35% of height)
+     - 92.718 x 102.600 um (28% of width, 34% of height)
 
 - The die is a rectilinear polygon, so the notch holds no rows, cells, pins or wires without
   any blockage.
 - The partitions are placed R0 from their abstract (LEF and a Liberty model of one corner,
   written from the placed partition): plane 0 south-west, plane 1 north-west, plane 2
-  south-east and plane 3 north-east. The channels are 11.988 um (vertical) and 12.000 um
+  south-east and plane 3 north-east. The channels are 11.994 um (vertical) and 11.964 um
   (horizontal).
 - Each plane's line buffer is in the column of its partition (planes 0 and 1 left, MY; planes
   2 and 3 right, R0) and in its row, so both columns' pins face the 24.0 um overlap-add
@@ -176,7 +177,7 @@ The top is built west to east from the partition's size:
   in global placement, for the feeds to the east column, the clock and repeaters.
 - The height under the notch holds the two line buffers and the egress logic: 1.08 + 20 +
   2 x 84 + 2.16 + 4.32 = 195.56 um, rounded up to the rows at 195.75 um, against
-  299.43 - 103.68 = 195.75 um.
+  298.35 - 102.60 = 195.75 um.
 
 Pins:
 
@@ -206,8 +207,8 @@ pins, and M7 straps (0.544 um, 1.8 um pitch) that are the top's supply pins and 
 grid's vias. The four partitions draw 200 mW of the top's 239 mW, and the SoC feeds the top
 only at via points 40 um apart on M7, so the current of each point spreads over about 1,600
 um\ :sup:`2` of M6 and M7. Both layers therefore carry the widest straps they allow, a pair of
-nets every 2.16 and 1.8 um, which keeps the top's drop at 2.33% of its 2.4% share
-(``top_07``). M7 keeps about a third of its tracks for signals. At a 1.6 um pitch the router
+nets every 2.16 and 1.8 um, which keeps the top's drop at 2.34% of its 2.4% share
+(``top_08``). M7 keeps about a third of its tracks for signals. At a 1.6 um pitch the router
 lost most of M7 and hold at FF failed after routing. Cuts between M6 and M7 are 0.078 um apart for the V6 spacing rule. Signals route
 on M2 to M7.
 

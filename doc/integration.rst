@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The burst merge engine (``merge_engine``) is one hard block of about 330 x 310 um, with a notch
-at its north-east corner for the ISP statistics block. It contains four hardened instances of
+The burst merge engine (``merge_engine``) is one hard block with a notch at its north-east
+corner for the ISP statistics block. It contains four hardened instances of
 the partition ``merge_plane`` and 4 line buffer SRAMs of its own. The ports and their
 behaviour are in ``doc/interface.rst`` and the design in ``doc/spec.rst``.
 
@@ -10,8 +10,8 @@ behaviour are in ``doc/interface.rst`` and the design in ``doc/spec.rst``.
 Outline and pins
 ----------------
 
-- The outline is a rectangle with a notch of about 100 x 108 um (30% of the width by 35% of
-  the height) at the north-east corner. The ISP statistics block goes in the notch. The engine
+- The outline is a rectangle with a notch at the north-east corner. Both sizes, from the
+  build that the README's figures come from, are in ``doc/floorplan.rst`` (Top). The ISP statistics block goes in the notch. The engine
   has no cells, pins or routing there.
 - Ingress (``ingress_*``), both clocks, both resets and the scan ports are on the west edge.
   Egress (``egress_*``) is on the south edge, near the south-east end.

@@ -698,26 +698,9 @@ Partition
 ~~~~~~~~~
 
 The partition is a rectangle at 52% starting utilization, with standard cells and macros
-counted over the core. The first estimate, to be sized again from the first synthesis:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Derivation
-     - Value
-   * - standard cells
-     - 28,000 cells x 0.15 um\ :sup:`2`
-     - 4,200 um\ :sup:`2`
-   * - macros
-     - 4 x 351.1 + 2 x 702.2 um\ :sup:`2`
-     - 2,809 um\ :sup:`2`
-   * - core
-     - (4,200 + 2,809) / 0.52
-     - 13,480 um\ :sup:`2`
-   * - outline
-     - about 1 : 1.46, bounded by the height under the top's notch
-     - 96 x 140 um
+counted over the core, and a height over width of about 1.45, which the height under the
+top's notch bounds. It is sized from the synthesized netlist in ``doc/floorplan.rst``
+(Partition).
 
 The placement follows the data flow from west to east:
 
@@ -755,30 +738,10 @@ the west edge and egress on the south edge.
   between them.
 - The egress packer and FIFO sit at the south end of that channel, next to the egress pins.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Derivation
-     - Value
-   * - partition array
-     - 2 x 96 + 12 by 2 x 140 + 12
-     - 204 x 292 um
-   * - line buffer block
-     - 2 x 33.25 + 24 by 2 x 84
-     - 90.5 x 168 um
-   * - die
-     - ingress strip and channel (26) + array (204) + east column (100), array height + 18
-     - 330 x 310 um
-   * - notch
-     - 0.30 x 330 by 0.35 x 310
-     - about 100 x 108 um
-   * - height under the notch
-     - 310 - 108
-     - 202 um, of which 168 for two line buffers and 34 for the egress logic
-
-The height under the notch must hold two line buffers and the egress logic, and that bounds
-the partition's aspect ratio.
+The sizes are derived from the partition's synthesized area in ``doc/floorplan.rst`` (Top),
+which gives them for the build that the README's figures come from. The height under the
+notch must hold two line buffers and the egress logic, and that bounds the partition's aspect
+ratio.
 
 Power
 ~~~~~

@@ -1,47 +1,3 @@
-# Partition layout stages of merge_plane. Each stage runs flow/plane/STAGE.tcl in the layout
-# tool (LAYOUT_TOOL, set in tools/) and reads its inputs and settings from these environment
-# variables:
-#
-#   PLATFORM_DIR       ASAP7 platform folder (tracks, RC values)
-#   TECH_LEF           technology LEF
-#   CELL_LEFS          standard cell LEFs, one per threshold voltage
-#   MACRO_LEFS         SRAM LEFs
-#   LIB_FILES          Liberty of one corner, standard cells first, then the SRAMs
-#   NETLIST            synthesized netlist (floorplan)
-#   SDC                constraints (floorplan, place, abstract)
-#   SDC_NO_DRIVERS     1 leaves the driving cells out of the SDC (abstract)
-#   CORE_UTILIZATION   starting utilization in percent, cells and macros over the core
-#   CORE_ASPECT        core height over core width
-#   CHANNEL_WIDTH      width of the accumulator channel between weight and sum banks, um
-#   MACRO_HALO         rows cut beside (x) and above and below (y) each macro, um
-#   ROUTING_LAYERS     lowest and highest routing layer, as M2-M5
-#   PLACE_DENSITY      target density of global placement
-#   INPUT_DB           database of the stage before
-#   OUTPUT_DB          database that the stage writes
-#   OUTPUT_DEF         DEF that the stage writes, for sign-off (place, final)
-#   OUTPUT_VERILOG     netlist that the stage writes, for the equivalence check (place, final)
-#   OUTPUT_SPEF        parasitics extracted from the routed partition (final)
-#   INPUT_SPEF         parasitics of the routed partition (abstract)
-#   REPORT_DIR         folder for reports (place, global and detailed route)
-#   LIBRARY_NAME       library name of the timing model (abstract)
-#   OUTPUT_LIB         timing model (abstract)
-#   OUTPUT_LEF         abstract LEF, written in the slow-corner session only (abstract)
-#   STAGE_HOOK         optional tool-specific script, sourced after the constraints (place)
-#   SLOW_LIB_FILES     Liberty of the slow corner, from the clock tree on, where both corners are timed
-#   FAST_LIB_FILES     Liberty of the fast corner, from the clock tree on
-#   OUTPUT_CHAINS      scan chain order that the stitch writes, for the shift simulation
-#   CLOCK_LAYERS       lowest and highest layer of the clock tree's upper levels
-#   CLOCK_SKEW         skew bound of the clock tree, ps
-#   SETUP_MARGIN       setup slack that repairs aim for, ps
-#   HOLD_MARGIN        hold slack that repairs aim for, ps
-#   LAYER_ADJUSTMENTS  pairs of layer and share of its capacity kept back in global routing
-#   FILL_CELLS         filler cells of every threshold voltage (final)
-#
-# The pictures are drawn by OpenROAD from the DEF (flow/picture.tcl), with INPUT_DEF,
-# OUTPUT_IMAGE and IMAGE_RESOLUTION (um per pixel) besides the LEF variables, and optionally
-# SMALL_IMAGE and SMALL_IMAGE_WIDTH (pixels). The GDS is streamed by KLayout from the final
-# DEF with the platform's layer map, the cells kept as instances of the kit's GDS.
-
 ifndef PLANE_MK
 PLANE_MK := 1
 
@@ -52,23 +8,34 @@ PLANE_SDC ?= constraints/merge_plane.sdc
 PLANE_DIR ?= build/merge_plane/layout
 
 # FLOORPLAN SETTINGS
+# Percent, cells and macros over the core
 PLANE_UTILIZATION := 52
+# Core height over width
 PLANE_ASPECT := 1.45
+# Accumulator channel between weight and sum banks, um
 PLANE_CHANNEL := 20
+# Rows cut beside and above each macro, um
 PLANE_HALO := 2.0 2.16
+# Signal routing layers
 PLANE_LAYERS := M2-M5
 
 # PLACEMENT SETTINGS
+# Global placement target density
 PLANE_DENSITY := 0.62
+# Optional script sourced after the constraints
 PLANE_PLACE_HOOK ?=
 
 # CLOCK TREE AND REPAIR SETTINGS
+# Upper levels of the clock tree
 PLANE_CLOCK_LAYERS := M4-M5
+# Skew bound of the tree, ps
 PLANE_CLOCK_SKEW := 30
+# Slack that the repairs aim for, ps
 PLANE_SETUP_MARGIN := 10
 PLANE_HOLD_MARGIN := 10
 
 # ROUTING SETTINGS
+# Share of each layer kept back in global routing
 PLANE_LAYER_ADJUSTMENTS := M2 0.25 M3 0.2 M4 0.1 M5 0.1
 PLANE_FILL_CELLS := $(foreach vt,$(ASAP7_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 

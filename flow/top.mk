@@ -1,26 +1,7 @@
-# Top level layout stages of merge_engine. Each stage runs flow/top/STAGE.tcl in the layout tool
-# (LAYOUT_TOOL, set in tools/); the scan swap is the partition's own script. Besides the
-# variables that flow/plane.mk lists (LEFs, Liberty of one or both corners, NETLIST, SDC,
-# MACRO_HALO, ROUTING_LAYERS, CLOCK_LAYERS, CLOCK_SKEW, SETUP_MARGIN, HOLD_MARGIN,
-# LAYER_ADJUSTMENTS, FILL_CELLS, PLACE_DENSITY, INPUT_DB, OUTPUT_DB, OUTPUT_DEF, OUTPUT_VERILOG,
-# OUTPUT_CHAINS, REPORT_DIR, STAGE_HOOK), the stages read:
-#
-#   PLANE_CHANNEL      channel between the partitions, um (at most 12)
-#   INGRESS_WIDTH      width of the ingress strip on the west edge, um
-#   ARRAY_GAP          gap between the partition array and the line buffer block, um
-#   BUFFER_CHANNEL     overlap-add channel between the two line buffer columns, um
-#   EGRESS_HEIGHT      room for the egress logic below the line buffers, um
-#   NOTCH_CLEARANCE    space between the north line buffers and the notch, um
-#   SRAM_CLOCK_ADVANCE how much earlier the line buffers are clocked than the registers, ps
-#   SOURCE_PITCH       spacing of the SoC grid's via points on the M7 straps, um
-#   SOURCE_OFFSET      the first column of them is on the first strap east of this x, um
-#   OUTPUT_SOURCES     the via points as sign-off's [power] sources
-#
 # The partitions come in as hard macros, from the abstract LEF and the timing models of the
-# routed partition (flow/plane.mk): the slow one up to placement, the slow and fast ones from
-# the clock tree on. Each model gives the insertion delay of the partition's clock tree, which
-# the top's tree is balanced against.
-
+# routed partition: the slow one up to placement, the slow and fast ones from the clock tree
+# on. Each model gives the insertion delay of the partition's clock tree, which the top's tree
+# is balanced against.
 include flow/plane.mk
 
 TOP_SYNTH ?= build/merge_engine/synth/merge_engine.v
@@ -28,11 +9,17 @@ TOP_SDC ?= constraints/merge_engine.sdc
 TOP_DIR ?= build/merge_engine/layout
 
 # FLOORPLAN SETTINGS
+# Channels between the partitions, at most 12 um
 TOP_CHANNEL := 12
+# Ingress strip on the west edge, um
 TOP_INGRESS := 12
+# Gap between the partition array and the line buffers, um
 TOP_ARRAY_GAP := 12
+# Overlap-add channel between the line buffer columns, um
 TOP_BUFFER_CHANNEL := 24
+# Egress logic below the line buffers, um
 TOP_EGRESS := 20
+# Space between the north line buffers and the notch, um
 TOP_NOTCH_CLEARANCE := 4.32
 TOP_HALO := 2.0 2.16
 TOP_LAYERS := M2-M7
@@ -46,11 +33,13 @@ TOP_CLOCK_LAYERS := M4-M7
 TOP_CLOCK_SKEW := 30
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
+# Line buffers clocked this much earlier than the registers, ps
 TOP_SRAM_CLOCK_ADVANCE := 50
 
 # ROUTING AND FINAL SETTINGS
 TOP_LAYER_ADJUSTMENTS := M2 0.25 M3 0.2 M4 0.1 M5 0.1
 TOP_FILL_CELLS := $(foreach vt,$(ASAP7_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# The SoC grid's via points on the M7 straps, their pitch and first column, um
 TOP_SOURCE_PITCH := 40
 TOP_SOURCE_OFFSET := 20
 
