@@ -17,3 +17,6 @@ top_07a,merge_engine,2d2a9f7 with M7 at 2.0 um,detailed route and static drop,+4
 top_07b,merge_engine,2d2a9f7 with M7 at 1.6 um,detailed route and static drop,+48.9 (layout),0,-2.8 (layout),0 (5% of the die over 100%),0,,,top_07_supply_grid_for_partition_current.rst
 top_07c,merge_engine,2d2a9f7,detailed route and static drop,+28.8 (layout),0,+9.9 (layout),0 (4.8% of the die over 100%),0,4498,28184,top_07_supply_grid_for_partition_current.rst
 top_08,merge_engine,2d2a9f7,whole sign-off (PASS),+35.0,0,+8.8,0,0,4498,28184,top_08_signoff_pass.rst
+top_09,merge_engine,2d2a9f7,flat timing compared with the partition's run,+15.9 (flat check); +35.0 (flat in sign-off's timer),0,,,,,,top_09_flat_timing_gap.rst
+top_10a,merge_engine,2d2a9f7 with the gap beside the left line buffers blocked,global route,-60.2 (layout),-141.1,-38.5 (layout),0,,,30689,top_10_overlap_add_path.rst
+top_11,merge_engine,2d2a9f7,static drop bound with the reject revision's power,,,,,,,,top_11_drop_with_reject_power.rst
