@@ -97,6 +97,13 @@ pin side. Built to global route in a scratch build of this commit:
 
 The lanes' logic then spread into the channel and north of the buffers, and the paths from the
 partitions' pins grew longer than those saved, so the blockage was not kept. The base keeps
-the ``top_08`` layout with +35.0 ps. A real fix moves the lanes' holding registers to the pin
-side of their macros (a region for each lane), which needs a new top placement and a new drop
-analysis with a margin of 0.07 points, and is left open.
+the ``top_08`` layout with +35.0 ps.
+
+Each lane holds about 1,300 flops (holding register, sum register, gather registers and final
+word). In ``top_08`` the 24 um channel between the buffer columns (4,080 um\ :sup:`2`)
+carries 2,040 um\ :sup:`2` of cells, and the 12 um gap west of the left column another 900
+um\ :sup:`2`, mostly of lanes 0 and 1. Moving all of that to the pin side would fill the
+channel to about 72% before hold repair, and the outline goal (98,200 um\ :sup:`2`, 97,213 in
+``top_08``) leaves no room to widen it. A region that holds only each lane's holding and sum
+registers on the pin side of its macro is the next step, and is left open together with a new
+drop analysis, since the grid's margin is 0.07 points.
