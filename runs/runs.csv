@@ -20,3 +20,4 @@ top_08,merge_engine,2d2a9f7,whole sign-off (PASS),+35.0,0,+8.8,0,0,4498,28184,to
 top_09,merge_engine,2d2a9f7,flat timing compared with the partition's run,+15.9 (flat check); +35.0 (flat in sign-off's timer),0,,,,,,top_09_flat_timing_gap.rst
 top_10a,merge_engine,2d2a9f7 with the gap beside the left line buffers blocked,global route,-60.2 (layout),-141.1,-38.5 (layout),0,,,30689,top_10_overlap_add_path.rst
 top_11,merge_engine,2d2a9f7,static drop bound with the reject revision's power,,,,,,,,top_11_drop_with_reject_power.rst
+top_10b,merge_engine,2d2a9f7 with lane registers fenced to the pin side,global route (stopped on congestion),-1497 (layout; before repair),-355115,,31861 tracks,,,,top_10_overlap_add_path.rst
