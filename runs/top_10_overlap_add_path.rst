@@ -101,17 +101,16 @@ pin side. Built to global route in a scratch build of this commit:
 
 With the gap blocked, the lanes' logic spread into the channel and north of the buffers, and
 the paths from the partitions' pins grew longer than those saved. With the registers fenced to
-the pin side, the adders and gather registers stayed between the partitions and the macros, so
-every lane's 256-bit add crossed the macro twice and the router ran out of tracks. Neither was
-kept. The base keeps
-the ``top_08`` layout with +35.0 ps.
+the pin side, global routing stopped with 31,861 tracks over capacity. Where the rest of each
+lane's logic went was not traced; the likely cause is that the adders and gather registers,
+which flat synthesis leaves unnamed, stayed west of the macros, so that each 256-bit add
+crossed the macro twice. Neither attempt was kept, and the base keeps the ``top_08`` layout
+with +35.0 ps.
 
 Each lane holds about 1,300 flops (holding register, sum register, gather registers and final
 word). In ``top_08`` the 24 um channel between the buffer columns (4,080 um\ :sup:`2`)
 carries 2,040 um\ :sup:`2` of cells, and the 12 um gap west of the left column another 900
 um\ :sup:`2`, mostly of lanes 0 and 1. Moving all of that to the pin side would fill the
 channel to about 72% before hold repair, and the outline goal (98,200 um\ :sup:`2`, 97,213 in
-``top_08``) leaves no room to widen it. Moving the lanes to the pin side is left open, together with a new
-drop analysis, since the grid's margin is 0.07 points. The second attempt above shows that
-such a region must take the adders and gather registers with it, which flat synthesis does
-not name.
+``top_08``) leaves no room to widen it. Moving whole lanes to the pin side is left
+open, together with a new drop analysis, since the grid's margin is 0.07 points.
