@@ -7,11 +7,11 @@ import os
 import re
 import sys
 
-WIDTH = 512                               # bits of each simulation signature
+WIDTH = 2048                              # bits of each simulation signature
 MASK = (1 << WIDTH) - 1
 SCAN_FLOP = "SDFHx{drive}_ASAP7_75t_{flavor}"
 PLAIN_FLOP = re.compile(r"^DFFHQNx(\d+)_ASAP7_75t_(R|L|SL)$")
-TIE = {0: ("TIELOx1_ASAP7_75t_R", "L"), MASK: ("TIEHIx1_ASAP7_75t_R", "H")}
+TIE = {0: ("TIELOx1_ASAP7_75t_R", "L"), 1: ("TIEHIx1_ASAP7_75t_R", "H")}
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -233,50 +233,145 @@ class Netlist:
 # SIGNATURES
 # Every net gets the values it takes in WIDTH random states of the leaves: register and
 # macro outputs and input ports, each drawn from its name, so that a leaf has the same value
-# in both netlists. Nets with equal signatures compute the same function of the leaves, in
-# all but a vanishing share of cases; the sign-off command's equivalence check proves the
-# result.
+# in both netlists. A quarter of the states are drawn with each leaf mostly 1, and a quarter
+# mostly 0, so that wide AND and OR conditions are met too. Equal signatures only point to
+# candidates: a base net is taken for a new one where the two are proved equal over every
+# state of their leaves, which is done where they have at most EXACT_LEAVES leaves.
+EXACT_LEAVES = 18
+
+
 def leaf_value(key):
-    digest = b""
-    counter = 0
-    while len(digest) * 8 < WIDTH:
-        digest += hashlib.sha256(("%s/%d" % (key, counter)).encode()).digest()
-        counter += 1
-    return int.from_bytes(digest, "big") & MASK
+    def draw(salt):
+        digest = b""
+        counter = 0
+        while len(digest) * 8 < WIDTH:
+            digest += hashlib.sha256(("%s/%s/%d" % (key, salt, counter)).encode()).digest()
+            counter += 1
+        return int.from_bytes(digest, "big") & MASK
+
+    half = (1 << (WIDTH // 2)) - 1
+    quarter = ((1 << (WIDTH // 4)) - 1) << (WIDTH // 2)
+    top = MASK ^ half ^ quarter
+    mostly_one = draw("a") | draw("b") | draw("c")
+    mostly_zero = draw("d") & draw("e") & draw("f")
+    return (draw("g") & half) | (mostly_one & quarter) | (mostly_zero & top)
+
+
+class Cones:
+    # The logic of one netlist seen from its nets back to their leaves
+    def __init__(self, netlist, cells):
+        self.netlist = netlist
+        self.cells = cells
+        self.supports = {}
+
+    def leaf_key(self, net):
+        if net in ("1'b0", "1'b1"):
+            return None
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return "undriven:%s:%s" % (self.netlist.path, net)
+        if driver[0] is None:
+            return "port:" + driver[1]
+        instance, pin = driver
+        if self.cells[self.netlist.instances[instance][0]].leaf:
+            return "leaf:%s/%s" % (instance, pin)
+        return None
+
+    def inputs(self, net):
+        instance, pin = self.netlist.driver[net]
+        cell_name, pins = self.netlist.instances[instance]
+        cell = self.cells[cell_name]
+        return cell, pin, {name: pins.get(name, "1'b0") for name in cell.inputs}
+
+    def evaluate(self, net, leaves, mask, memo):
+        # leaves: {key: value}; a leaf that is not given evaluates through leaf_value
+        if net in memo:
+            return memo[net]
+        if net == "1'b0":
+            return 0
+        if net == "1'b1":
+            return mask
+        key = self.leaf_key(net)
+        if key is not None:
+            result = leaves[key] if key in leaves else leaf_value(key) & mask
+        else:
+            memo[net] = None          # a loop shows as a failed lookup below
+            cell, pin, inputs = self.inputs(net)
+            values = {name: self.evaluate(source, leaves, mask, memo) for name, source in inputs.items()}
+            if any(value is None for value in values.values()):
+                raise SystemExit("%s: combinational loop at net %s" % (self.netlist.path, net))
+            result = cell.evaluate[pin](values, MASK=mask) & mask
+        memo[net] = result
+        return result
+
+    def support(self, net):
+        # The leaves of a net's cone, or None past EXACT_LEAVES
+        if net in self.supports:
+            return self.supports[net]
+        key = self.leaf_key(net)
+        if net in ("1'b0", "1'b1"):
+            found = frozenset()
+        elif key is not None:
+            found = frozenset([key])
+        else:
+            self.supports[net] = None
+            found = frozenset()
+            for source in self.inputs(net)[2].values():
+                more = self.support(source)
+                if more is None:
+                    found = None
+                    break
+                found = found | more
+                if len(found) > EXACT_LEAVES:
+                    found = None
+                    break
+        self.supports[net] = found
+        return found
+
+
+def exhaustive(variables):
+    # One value per variable over all 2^n states, as in a truth table
+    size = 1 << len(variables)
+    mask = (1 << size) - 1
+    values = {}
+    for index, key in enumerate(variables):
+        width = 1 << index
+        pattern = ((1 << width) - 1) << width
+        span = 2 * width
+        while span < size:
+            pattern |= pattern << span
+            span *= 2
+        values[key] = pattern & mask
+    return values, mask
+
+
+def proved_equal(first, first_net, second, second_net):
+    # True or False over every state of the leaves of both nets; None with too many leaves
+    one = first.support(first_net)
+    two = second.support(second_net)
+    if one is None or two is None or len(one | two) > EXACT_LEAVES:
+        return None
+    leaves, mask = exhaustive(sorted(one | two))
+    return first.evaluate(first_net, leaves, mask, {}) == second.evaluate(second_net, leaves, mask, {})
+
+
+def proved_constant(cones, net):
+    # 0 or 1 where the net is constant over every state of its leaves, else None
+    support = cones.support(net)
+    if support is None:
+        return None
+    leaves, mask = exhaustive(sorted(support))
+    value = cones.evaluate(net, leaves, mask, {})
+    return 0 if value == 0 else 1 if value == mask else None
 
 
 def signatures(netlist, cells):
+    cones = Cones(netlist, cells)
     values = {"1'b0": 0, "1'b1": MASK}
     sys.setrecursionlimit(100000)
-
-    def value(net):
-        if net in values:
-            return values[net]
-        driver = netlist.driver.get(net)
-        if driver is None:
-            result = leaf_value("undriven:%s:%s" % (netlist.path, net))
-        elif driver[0] is None:
-            result = leaf_value("port:" + driver[1])
-        else:
-            instance, pin = driver
-            cell_name, pins = netlist.instances[instance]
-            cell = cells[cell_name]
-            if cell.leaf:
-                result = leaf_value("leaf:%s/%s" % (instance, pin))
-            else:
-                values[net] = None        # a loop shows as a failed lookup below
-                inputs = {name: value(pins[name]) if name in pins else 0 for name in cell.inputs}
-                if any(v is None for v in inputs.values()):
-                    raise SystemExit("%s: combinational loop through %s" % (netlist.path, instance))
-                result = cell.evaluate[pin](inputs) & MASK
-        values[net] = result
-        return result
-
-    for net in list(netlist.driver):
-        value(net)
-    for net in list(netlist.loads):
-        value(net)
-    return values
+    for net in list(netlist.driver) + list(netlist.loads):
+        cones.evaluate(net, {}, MASK, values)
+    return cones, values
 
 
 # ENDPOINTS
@@ -339,15 +434,15 @@ def main():
     cells = read_liberty(arguments.liberty)
     new = Netlist(arguments.new, cells)
     base = Netlist(arguments.base, cells)
-    new_values = signatures(new, cells)
-    base_values = signatures(base, cells)
+    new_cones, new_values = signatures(new, cells)
+    base_cones, base_values = signatures(base, cells)
     skip_pins = set(arguments.scan_pins.split()) | {"CLK", "clk"}
     skip_ports = [r"^%s(\[\d+\])?$" % re.escape(port) for port in arguments.inserted_ports.split()]
 
     # BASE NETS BY FUNCTION
-    # A net of the base serves where its signature matches. The clock network, constants and
-    # nets driven straight from a port are not offered, and among the rest the one driven by
-    # logic rather than a buffer of the tree that repair built is taken.
+    # Base nets with a signature are the candidates for a new net with the same one, the clock
+    # network aside. Register outputs come first, then nets driven by logic, then the buffers
+    # that repair added, then input ports, which keep their own buffers.
     clock_nets = set()
     for instance, (cell_name, pins) in base.instances.items():
         if cells[cell_name].leaf:
@@ -377,14 +472,18 @@ def main():
     for net, value in base_values.items():
         if net.startswith("1'b") or net in clock_nets or base.driver.get(net) is None:
             continue
-        best = by_value.get(value)
-        if best is None or (rank(net), net) < (rank(best), best):
-            by_value[value] = net
+        by_value.setdefault(value, []).append(net)
+    for candidates in by_value.values():
+        candidates.sort(key=lambda net: (rank(net), net))
 
     # CHANGED ENDPOINTS
+    # An endpoint with a new signature has changed. One with the same signature is proved
+    # unchanged where its cone is small enough; a larger one is taken as unchanged, and the
+    # sign-off command's equivalence check then proves the patched netlist register by register.
     new_ends = endpoints(new, cells, skip_pins, skip_ports)
     base_ends = endpoints(base, cells, skip_pins | set(arguments.scan_pins.split()), skip_ports)
     changed = []
+    by_signature = 0
     added_registers = []
     for key, net in sorted(new_ends.items(), key=lambda item: (item[0][0] or "", item[0][1])):
         instance, pin = key
@@ -396,6 +495,12 @@ def main():
             raise SystemExit("endpoint %s/%s of the new netlist has no pin in the base" % key)
         if new_values[net] != base_values[base_ends[key]]:
             changed.append(key)
+            continue
+        proof = proved_equal(new_cones, net, base_cones, base_ends[key])
+        if proof is False:
+            changed.append(key)
+        elif proof is None:
+            by_signature += 1
     removed_registers = sorted(name for name, (cell_name, _) in base.instances.items()
                                if cells[cell_name].leaf and name not in new.instances)
 
@@ -426,30 +531,34 @@ def main():
         flop_clocks.append((register, root[1]))
 
     # CONES
-    # A net of the new cones is taken from the base where the base has its function, and is
-    # otherwise made by a copy of its driver.
+    # A net of the new cones is taken from the base where a base net is proved to have its
+    # function, is tied where it is proved constant, and is otherwise made by a copy of its
+    # driver, whose inputs are taken the same way.
     counter = [0]
     copied = {}                           # instance of the new netlist: name of its copy
+    ties = {}
 
     def materialize(net):
         if net in net_for:
             return net_for[net]
-        value = new_values[net]
-        if value in by_value:
-            net_for[net] = (by_value[value], False)
+        for candidate in by_value.get(new_values[net], []):
+            if proved_equal(new_cones, net, base_cones, candidate):
+                net_for[net] = (candidate, False)
+                return net_for[net]
+        constant = {"1'b0": 0, "1'b1": 1}.get(net, proved_constant(new_cones, net))
+        if constant is not None:
+            if constant not in ties:
+                master, pin = TIE[constant]
+                counter[0] += 1
+                name = "%s_tie_%d" % (arguments.prefix, counter[0])
+                made = "%s_net_%d" % (arguments.prefix, counter[0])
+                new_cells.append((name, master))
+                new_nets.append(made)
+                connections.append((name, pin, made, True))
+                ties[constant] = made
+            net_for[net] = (ties[constant], True)
             return net_for[net]
         driver = new.driver.get(net)
-        if net.startswith("1'b") or value in (0, MASK):
-            master, pin = TIE[value]
-            counter[0] += 1
-            name = "%s_tie_%d" % (arguments.prefix, counter[0])
-            made = "%s_net_%d" % (arguments.prefix, counter[0])
-            new_cells.append((name, master))
-            new_nets.append(made)
-            connections.append((name, pin, made, True))
-            net_for[net] = (made, True)
-            by_value[value] = made
-            return net_for[net]
         if driver is None or driver[0] is None:
             raise SystemExit("net %s of the new netlist has no counterpart in the base" % net)
         instance, pin = driver
@@ -551,6 +660,8 @@ def main():
     # SUMMARY
     print("PATCH endpoints: %d in the new netlist, %d changed, %d new registers, %d registers gone" % (
         len(new_ends), len(changed), len(added_registers), len(removed_registers)))
+    print("PATCH %d unchanged endpoints have over %d leaves and are equal by signature alone" % (
+        by_signature, EXACT_LEAVES))
     for instance, pin in changed[:20]:
         print("PATCH changed %s/%s" % (instance or "port", pin))
     if len(changed) > 20:
