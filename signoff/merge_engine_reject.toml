@@ -1,10 +1,10 @@
 include = ["signoff/merge_engine.limits.toml", "signoff/merge_engine.sources.toml"]
 design = "designs/merge_engine_reject.json"
 
-# The top's logic and layout are the base's; only the partition is the reject revision.
+# The top's netlist and layout are the base's, and only the partition is the reject revision.
 [files]
 synth = "build/merge_engine/synth/merge_engine.v"
-def = "build/merge_engine/layout/final.def"
+def = "build/merge_engine_reject/layout/final.def"
 gds = "build/merge_engine_reject/layout/final.gds"
 
 # FROZEN BASE

@@ -12,7 +12,7 @@ gds = "build/merge_plane_reject/layout/final.gds"
 [frozen]
 start = "build/merge_plane/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["frame_reject$_SDFFE_PP0P_", "u_accumulator.reject_accum$_SDFFE_PP0P_", "u_accumulator.reject_weight$_SDFFE_PP0P_"]
+except = ["u_sequencer.current_reject$_SDFFE_PP0P_", "u_sequencer.previous_reject$_SDFFE_PP0P_", "u_sequencer.acc_reject$_SDFFE_PP0P_"]
 reason = "the three flops that carry the reject flag are new sinks, each on an existing leaf net of the tree that clocks its neighbours"
 
 # CHANGE
