@@ -100,6 +100,13 @@ $(REJECT_DIR)/final.odb: $(call stamp,eco-final)
 
 $(REJECT_DIR)/final.def $(REJECT_DIR)/final.v $(REJECT_DIR)/final.spef: $(REJECT_DIR)/final.odb ;
 
+# The change's own paths on the extracted wires
+$(REJECT_DIR)/change_paths.log: flow/eco/report.tcl $(REJECT_DIR)/final.odb $(REJECT_DIR)/final.spef
+	@echo "eco: paths of the change"
+	@$(eco_env) INPUT_DB=$(REJECT_DIR)/final.odb INPUT_SPEF=$(REJECT_DIR)/final.spef \
+	  $(call run_layout,flow/eco/report.tcl,$@)
+	@grep '^CHANGE' $@
+
 # GDS AND PICTURE
 $(REJECT_DIR)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
@@ -164,7 +171,7 @@ reject-patch: $(REJECT_DIR)/1_patch.odb
 reject-place: $(REJECT_DIR)/2_place.odb
 reject-route: $(REJECT_DIR)/4_route.odb
 reject-plane-final: $(REJECT_DIR)/final.def $(REJECT_DIR)/final.gds $(REJECT_DIR)/final.png $(REJECT_VIEWS) \
-  $(REJECT_DIR)/final.spef $(REJECT_DIR)/scan_chains.txt
+  $(REJECT_DIR)/final.spef $(REJECT_DIR)/scan_chains.txt $(REJECT_DIR)/change_paths.log
 reject-top-final: $(REJECT_TOP_DIR)/final.def $(REJECT_TOP_DIR)/final.gds
 reject-final: reject-plane-final reject-top-final
 
