@@ -21,3 +21,5 @@ top_09,merge_engine,2d2a9f7,flat timing compared with the partition's run,+15.9 
 top_10a,merge_engine,2d2a9f7 with the gap beside the left line buffers blocked,global route,-60.2 (layout),-141.1,-38.5 (layout),0,,,30689,top_10_overlap_add_path.rst
 top_11,merge_engine,2d2a9f7,static drop bound with the reject revision's power,,,,,,,,top_11_drop_with_reject_power.rst
 top_10b,merge_engine,2d2a9f7 with lane registers fenced to the pin side,global route (stopped on congestion),-1497 (layout; before repair),-355115,,31861 tracks,,,,top_10_overlap_add_path.rst
+plane_09a,merge_plane_reject,8b067da,ECO to GDS and sign-off without bench (FAIL equiv),-50.0 (layout; placement estimate),-78.3,+6.6 (layout),0,,,,plane_09_reject_eco.rst
+plane_09b,merge_plane_reject,8776076,ECO to GDS and sign-off without bench (all groups run passed; record not yet written),+35.4,0,+8.6,0,0,4759,30952,plane_09_reject_eco.rst
