@@ -46,9 +46,12 @@ class Stream:
         for _ in range(count):
             self.beats.append((self.rng.getrandbits(64) & 0x3FFF3FFF3FFF3FFF, 0, 0))
 
-    def stripe(self, frames, power, width, height, settings=None, tiles=None, rejects=None):
+    def stripe(self, frames, power, width, height, settings=None, tiles=None, rejects=None,
+               misalign=None, edits=None):
         """One stripe of a scene. settings(t, g) may give (frames, power) per tile,
-        sent as a configuration beat ahead of the tile where it changes."""
+        sent as a configuration beat ahead of the tile where it changes. A rejected
+        frame is cut misalign = (rows, columns) away from its tile, as a frame that the
+        aligner could not place."""
         self.config(frames, power, width, height, start=True)
         most = max([frames] + [settings(t, g)[0] for t in range(height) for g in range(width)]
                    if settings else [frames])
@@ -60,12 +63,13 @@ class Stream:
                 if wanted != current:
                     self.config(*wanted)
                     current = wanted
+                flags = rejects(t, g, current[0]) if rejects else None
                 if tiles:
                     planes = tiles(t, g, current[0])
                 else:
-                    planes = [[cut(images[plane][k], t, g) for k in range(current[0])]
-                              for plane in range(4)]
-                self.tile(planes, rejects(t, g, current[0]) if rejects else None)
+                    planes = [[cut(images[plane][k], t, g, misalign if k and flags and flags[k] else None)
+                               for k in range(current[0])] for plane in range(4)]
+                self.tile(planes, flags, edits(t, g) if edits else None)
 
 
 # SCENES
@@ -106,8 +110,12 @@ def clip(value):
     return max(0, min(FULL_SCALE, int(round(value))))
 
 
-def cut(image, t, g):
-    return [row[8 * g:8 * g + 16] for row in image[8 * t:8 * t + 16]]
+def cut(image, t, g, shift=None):
+    if not shift:
+        return [row[8 * g:8 * g + 16] for row in image[8 * t:8 * t + 16]]
+    rows, cols = len(image), len(image[0])
+    return [[image[min(max(8 * t + r + shift[0], 0), rows - 1)][min(max(8 * g + c + shift[1], 0), cols - 1)]
+             for c in range(16)] for r in range(16)]
 
 
 def flat(value):
@@ -332,6 +340,61 @@ def end_of_image(rng):
     return [stream.beats]
 
 
+# ALIGNMENT REJECT CASES
+# These are run by the reject revision's bench only. Rejected frames are misaligned, so
+# that a rejected frame that is still added changes the merged tile.
+MISALIGN = (3, 5)
+
+
+def workload_reject(rng):
+    stream = Stream(rng)
+    stream.stripe(8, 6, 6, 3, misalign=MISALIGN,
+                  rejects=lambda t, g, frames: [False] + [rng.random() < 0.25 for _ in range(frames - 1)])
+    return [stream.beats]
+
+
+def reject(rng):
+    """Directed reject scenarios, one stripe each. The bench resets the core during the
+    last tile of the first segment, while its frames 2 and 3 are in flight."""
+    stream = Stream(rng)
+
+    # frame 2 in every other tile, once with no frame-start mark on its first beat, and the
+    # reference frame flagged in the others, once together with frame 3
+    def no_frame_mark(beats):
+        beats = list(beats)
+        beats[256] = (beats[256][0], beats[256][1], beats[256][2] & ~model.TUSER_FRAME_START)
+        return beats
+    flags = {0: [False, True, False], 1: [True, False, False]}
+    stream.stripe(3, 6, 3, 2, misalign=MISALIGN,
+                  rejects=lambda t, g, frames: [True, False, True] if (t, g) == (0, 1) else flags[(t + g) % 2],
+                  edits=lambda t, g: no_frame_mark if (t, g) == (1, 1) else None)
+
+    # the last frame, and in one tile the last two
+    plan = [(4, 3), (3, 0), (6, 11), (4, 9), (5, 1), (2, 5)]
+    stream.stripe(4, 3, 3, 2, misalign=MISALIGN, settings=lambda t, g: plan[3 * t + g],
+                  rejects=lambda t, g, frames: [False] * (frames - 2) + [(t, g) == (1, 1), True])
+
+    # every frame but the reference, which leaves the reference merged alone
+    plan = [(3, 6), (8, 11), (2, 2), (2, 0), (4, 8), (3, 4)]
+    stream.stripe(3, 6, 3, 2, misalign=MISALIGN, settings=lambda t, g: plan[3 * t + g],
+                  rejects=lambda t, g, frames: [False] + [True] * (frames - 1))
+
+    # frames 2 and 3 in every tile, cut by the core reset
+    stream.stripe(4, 7, 3, 2, misalign=MISALIGN,
+                  rejects=lambda t, g, frames: [False, True, True, False])
+    segments = [stream.beats]
+
+    # after the reset, bursts of 2 with the first tile whole, then bursts of 3, under egress
+    # stalls
+    stream = Stream(rng)
+    stream.stripe(2, 5, 3, 2, misalign=MISALIGN,
+                  rejects=lambda t, g, frames: [False, (t, g) != (0, 0)])
+    stream.stripe(3, 8, 4, 2, misalign=MISALIGN,
+                  rejects=lambda t, g, frames: [False, True, g == 2])
+    segments.append(stream.beats)
+    return segments
+
+
 CASES = {
     "workload": workload,
     "mixed_bursts": mixed_bursts,
@@ -343,23 +406,26 @@ CASES = {
     "configuration": configuration,
     "extremes": extremes,
     "end_of_image": end_of_image,
+    "workload_reject": workload_reject,
+    "reject": reject,
 }
 
 
 # EXPECTED EGRESS
 
-def expected(segments):
-    """Egress of each segment. A later segment follows a core reset; the model's own
-    reset, taken half way through the segment before, must agree with a fresh engine."""
+def expected(segments, eco=False):
+    """Egress of each segment, with the reject option of the model as eco gives it. A later
+    segment follows a core reset; the model's own reset, taken half way through the
+    segment before, must agree with a fresh engine."""
     outputs = []
     for number, beats in enumerate(segments):
-        engine = model.Engine()
+        engine = model.Engine(eco=eco)
         for beat in beats:
             engine.push_ingress(*beat)
         outputs.append(engine.egress())
 
         if number > 0:
-            before = model.Engine()
+            before = model.Engine(eco=eco)
             for beat in segments[number - 1][:len(segments[number - 1]) // 2]:
                 before.push_ingress(*beat)
             before.reset_core()
@@ -369,6 +435,99 @@ def expected(segments):
             if before.egress()[start:] != outputs[-1]:
                 raise SystemExit("segment %d: the model's core reset leaves state behind" % number)
     return outputs
+
+
+# REJECT CHECKS
+# Every tile with a rejected frame must equal the tile merged without that frame. In the
+# cases named in VISIBLE each flag must also show at the egress: the expected stream has
+# to change when one tile is merged the way a design that mishandles its flags would.
+VISIBLE = ("reject",)
+
+
+def kept_frames(frames, rejects):
+    return [frame for k, frame in enumerate(frames) if k == 0 or not rejects[k]]
+
+
+def merge_keeping_exponent(frames, power, rejects):
+    """Merge in which a rejected frame adds nothing but still raises the shared exponent."""
+    stored = [None] * model.BINS
+    for k, frame in enumerate(frames):
+        spectrum = model.forward_spectrum(frame)
+        for b in range(model.BINS):
+            contribution = model.magpow(*spectrum[b], power)
+            if k and rejects[k]:
+                contribution = (0, 0, 0, contribution[3])
+            stored[b] = model.accumulate(stored[b], contribution)
+    return model.inverse_tile([model.divide(s_re, s_im, w) for s_re, s_im, w, _ in stored])
+
+
+def wrong_merges(frames, power, rejects, reference_flag):
+    """Each way of mishandling the flags of one tile, as (name, merged tile)."""
+    wrong = []
+    if any(rejects):
+        wrong.append(("the rejected frame added", model.merge_tile(frames, power)))
+        wrong.append(("the flag one frame late", model.merge_tile(frames, power, [False, False] + rejects[1:-1])))
+        wrong.append(("the flag one frame early", model.merge_tile(frames, power, [False] + rejects[2:] + [False])))
+        if power:
+            wrong.append(("the exponent kept", merge_keeping_exponent(frames, power, rejects)))
+    if reference_flag:
+        kept = [frame for k, frame in enumerate(frames[1:], 1) if not rejects[k]]
+        merged = model.merge_tile(kept, power) if kept else model.inverse_tile([(0, 0)] * model.BINS)
+        wrong.append(("the reference frame dropped", merged))
+    return wrong
+
+
+def segment_egress(beats, results=None, replaced=None):
+    """Expected egress of one segment with the reject option on, the engine, each merge
+    call's (frames, power, rejects) and its merged tile. results gives the merged tile of
+    each call, so that it is not merged again, and replaced puts other tiles in place of
+    some."""
+    original = model.merge_tile
+    calls = []
+    merged = []
+
+    def merge_tile(frames, power, rejects=None):
+        index = len(calls)
+        calls.append((frames, power, rejects))
+        if replaced and index in replaced:
+            merged.append(replaced[index])
+        else:
+            merged.append(results[index] if results else original(frames, power, rejects))
+        return merged[-1]
+
+    model.merge_tile = merge_tile
+    try:
+        engine = model.Engine(eco=True)
+        for beat in beats:
+            engine.push_ingress(*beat)
+    finally:
+        model.merge_tile = original
+    return engine.egress(), engine, calls, merged
+
+
+def check_rejects(name, segments):
+    """Number of rejected frames, after the checks above."""
+    rejected = 0
+    for number, beats in enumerate(segments):
+        egress, engine, calls, results = segment_egress(beats)
+        reference_flags = [entry[4] for entry in engine.feed if entry[1]]
+        for tile, flag in enumerate(reference_flags):
+            planes = range(4 * tile, 4 * tile + 4)
+            rejects = calls[4 * tile][2]
+            rejected += sum(rejects)
+            where = "%s segment %d tile %d" % (name, number, tile)
+            for index in planes:
+                frames, power, _ = calls[index]
+                if results[index] != model.merge_tile(kept_frames(frames, rejects), power):
+                    raise SystemExit("%s: the merged tile differs from the tile without its rejected frames" % where)
+            if name not in VISIBLE or not (flag or any(rejects)):
+                continue
+            wrong = [wrong_merges(*calls[index], flag) for index in planes]
+            for kind, (text, _) in enumerate(wrong[0]):
+                replaced = {index: wrong[index - planes[0]][kind][1] for index in planes}
+                if segment_egress(beats, results, replaced)[0] == egress:
+                    raise SystemExit("%s: the egress is the same with %s" % (where, text))
+    return rejected
 
 
 def write(path, beats, kind):
@@ -389,17 +548,20 @@ def main():
         rng = random.Random(name)
         segments = CASES[name](rng)
         outputs = expected(segments)
+        reject_outputs = expected(segments, eco=True)
+        rejected = check_rejects(name, segments)
         folder = os.path.join(arguments.out, name)
         os.makedirs(folder, exist_ok=True)
         for old in os.listdir(folder):
             if old.endswith(".mem"):
                 os.remove(os.path.join(folder, old))
-        for number, (beats, egress) in enumerate(zip(segments, outputs)):
+        for number, (beats, egress, reject_egress) in enumerate(zip(segments, outputs, reject_outputs)):
             write(os.path.join(folder, "ingress_%d.mem" % number), beats, "ingress")
             write(os.path.join(folder, "egress_%d.mem" % number), egress, "egress")
-        print("%-14s %d segments, %s ingress beats, %s blocks"
+            write(os.path.join(folder, "egress_reject_%d.mem" % number), reject_egress, "egress")
+        print("%-16s %d segments, %s ingress beats, %s blocks, %d rejected frames"
               % (name, len(segments), "+".join(str(len(b)) for b in segments),
-                 "+".join(str(len(e) // 64) for e in outputs)))
+                 "+".join(str(len(e) // 64) for e in outputs), rejected))
 
 
 if __name__ == "__main__":
