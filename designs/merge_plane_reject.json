@@ -41,7 +41,7 @@
     "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +case=workload_reject",
       "+test=mixed_bursts",
       "+test=random_stalls +seed=1",
       "+test=random_stalls +seed=2",
@@ -51,7 +51,8 @@
       "+test=reset_phases",
       "+test=configuration",
       "+test=extremes",
-      "+test=end_of_image"
+      "+test=end_of_image",
+      "+test=reject"
     ]
   },
   "spec": "doc/spec.rst",
