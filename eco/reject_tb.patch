@@ -1,5 +1,5 @@
 diff --git a/tb/merge_engine_tb.sv b/tb/merge_engine_tb.sv
-index 295b263..d893b16 100644
+index 295b263..8e534e7 100644
 --- a/tb/merge_engine_tb.sv
 +++ b/tb/merge_engine_tb.sv
 @@ -62,6 +62,7 @@ module merge_engine_tb;
@@ -10,18 +10,21 @@ index 295b263..d893b16 100644
    int unsigned seed = 1;
    real         core_period_ns = 0.943;
    real         isp_period_ns = 1.25;
-@@ -149,6 +150,10 @@ module merge_engine_tb;
+@@ -149,6 +150,13 @@ module merge_engine_tb;
    longint last_progress_cycle = 0;
    int     frame_beat = 0;           // beats of the current frame already taken
    bit     in_forward_frame = 1'b0;
 +  bit     frame_rejected = 1'b0;    // the frame being taken carries the reject flag
-+  bit     after_reject = 1'b0;      // the frame being taken follows a rejected frame
++  bit     frame_first = 1'b0;       // the frame being taken is a tile's first
++  bit     previous_rejected = 1'b0;
++  bit     previous_first = 1'b0;
++  bit     flag_change = 1'b0;       // the two frames before this one differ in their flag
 +  int     rejected_frames = 0;
 +  int     reject_stalls = 0;        // ingress stalls inside rejected frames
    bit     ready_seen = 1'b0;
    bit     stall_offsets [256];
    int     long_gap_left = 0;
-@@ -170,7 +175,7 @@ module merge_engine_tb;
+@@ -170,7 +178,7 @@ module merge_engine_tb;
      int    egress_next;
      int    count;
  
@@ -30,7 +33,7 @@ index 295b263..d893b16 100644
      ingress_next = 0;
      egress_next = 0;
      for (int s = 0; s < segment_count; s++) begin
-@@ -182,7 +187,8 @@ module merge_engine_tb;
+@@ -182,7 +190,8 @@ module merge_engine_tb;
        ingress_length[s] = ingress_next - ingress_base[s];
        ingress_next++;
  
@@ -40,17 +43,20 @@ index 295b263..d893b16 100644
        egress_base[s] = egress_next;
        while (egress_next < EGRESS_DEPTH - 1 && egress_mem[egress_next] !== '1) begin
          egress_next++;
-@@ -358,6 +364,9 @@ module merge_engine_tb;
+@@ -358,6 +367,12 @@ module merge_engine_tb;
          end
          if (word[66]) begin
            frame_beat = 0;
-+          after_reject = frame_rejected;
++          flag_change = frame_rejected != previous_rejected && !previous_first;
++          previous_rejected = frame_rejected;
++          previous_first = frame_first;
 +          frame_rejected = word[68] && !word[65];
++          frame_first = word[65];
 +          rejected_frames += int'(frame_rejected);
          end
          frame_beat++;
          in_forward_frame = frame_beat < 256;
-@@ -369,6 +378,7 @@ module merge_engine_tb;
+@@ -369,6 +384,7 @@ module merge_engine_tb;
      // partition stall seen inside a frame (the F1 to I change aside)
      if (ingress_tvalid && !ingress_tready && rst_core_n && ready_seen && in_forward_frame && frame_beat > 16) begin
        stall_offsets[frame_beat] = 1'b1;
@@ -58,7 +64,7 @@ index 295b263..d893b16 100644
      end
      ready_seen = ingress_tready;
  
-@@ -378,11 +388,12 @@ module merge_engine_tb;
+@@ -378,11 +394,12 @@ module merge_engine_tb;
        switch_pending = 1'b0;
        frame_beat = 0;
        in_forward_frame = 1'b0;
@@ -72,7 +78,7 @@ index 295b263..d893b16 100644
             && ingress_position < ingress_base[sending_segment] + ingress_length[sending_segment];
        if (offer) begin
          word = ingress_mem[ingress_position];
-@@ -864,6 +875,68 @@ module merge_engine_tb;
+@@ -864,6 +881,81 @@ module merge_engine_tb;
      end
    endtask
  
@@ -82,33 +88,46 @@ index 295b263..d893b16 100644
 +  // is on the bus in the first cycle after the reset. In the second segment egress_tready is
 +  // high one cycle in twelve, so that the egress FIFO fills and merged_ready falls while a
 +  // tile's frame 2, which is rejected, is in the row engine. merged_ready falls only while a
-+  // tile's top-left quarter leaves, so the frame after each rejected frame gets an ingress
-+  // gap instead, 8 beats later into the frame each time, and the partition waits for feed
-+  // beats at positions of the pass in which the rejected frame reaches the accumulator.
++  // tile's top-left quarter leaves, so the other passes get their stalls from ingress gaps.
++  // A gap before the first beat of the frame after a rejected frame stops the partition as
++  // the flag is taken. A pass reaches the accumulator 318 cycles after the row engine (256 +
++  // L_ROW + 2 + L_FFT + L_MAG), so the accumulator takes the next pass's flag near beat 62 of
++  // the row pass after next. Where the two frames before the one being taken differ in their
++  // flag, and the earlier is not a tile's first (an inverse pass follows that one), a gap
++  // before one of beats 56 to 71, one more each time, stops the partition there.
 +  int reject_gap_cycles = 0;     // idle ingress cycles of a gap, 0 for none
-+  int gap_beat = 0;              // beat of the frame that the next gap comes before
++  int accum_gap_beat = 56;
 +  int gap_left = 0;
-+  int gap_frame = -1;            // first ingress position of the frame that had the last gap
++  int gap_done_at = -1;
++  int gap_frame = -1;            // first ingress position of the frame that had the last late gap
 +  int reject_gaps = 0;
 +
 +  function automatic bit reject_gap();
 +    logic [71:0] word;
-+    bit          follows;
-+    int          beat;
++    bit          wanted;
 +
 +    if (gap_left > 0) begin
 +      gap_left--;
 +      return 1'b1;
 +    end
 +    word = ingress_mem[ingress_position];
-+    follows = word[66] ? frame_rejected : after_reject;
-+    beat = word[66] ? 0 : frame_beat;
-+    if (reject_gap_cycles == 0 || word[67] || !follows || beat != gap_beat || gap_frame == ingress_position - beat) begin
++    if (reject_gap_cycles == 0 || word[67] || gap_done_at == ingress_position) begin
 +      return 1'b0;
 +    end
-+    gap_frame = ingress_position - beat;
++    if (word[66]) begin
++      wanted = frame_rejected;
++    end else begin
++      wanted = flag_change && frame_beat == accum_gap_beat && gap_frame != ingress_position - frame_beat;
++      if (wanted) begin
++        gap_frame = ingress_position - frame_beat;
++        accum_gap_beat = 56 + (accum_gap_beat - 55) % 16;
++      end
++    end
++    if (!wanted) begin
++      return 1'b0;
++    end
++    gap_done_at = ingress_position;
 +    gap_left = reject_gap_cycles + 8 * (reject_gaps % 4) - 1;
-+    gap_beat = (gap_beat + 8) % 128;
 +    reject_gaps++;
 +    return 1'b1;
 +  endfunction
@@ -141,7 +160,7 @@ index 295b263..d893b16 100644
    // THROUGHPUT
    // Cycles per tile from the spacing of blocks inside each band, one block per tile.
    // The spacing of tile starts at the ingress is printed beside it.
-@@ -899,6 +972,8 @@ module merge_engine_tb;
+@@ -899,6 +991,8 @@ module merge_engine_tb;
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -150,7 +169,7 @@ index 295b263..d893b16 100644
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period_ns));
      ingress_random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
-@@ -942,11 +1017,14 @@ module merge_engine_tb;
+@@ -942,11 +1036,14 @@ module merge_engine_tb;
        end
        "end_of_image": begin
        end
@@ -166,7 +185,7 @@ index 295b263..d893b16 100644
  
      if (!stop_now) begin
        load_case();
-@@ -963,6 +1041,7 @@ module merge_engine_tb;
+@@ -963,6 +1060,7 @@ module merge_engine_tb;
            "isp_reset": isp_reset_scenario();
            "reset_phases": reset_phase_scenario();
            "stall_sweep": stall_sweep_scenario();
@@ -174,7 +193,7 @@ index 295b263..d893b16 100644
            default: ;
          endcase
        end
-@@ -992,6 +1071,11 @@ module merge_engine_tb;
+@@ -992,6 +1090,11 @@ module merge_engine_tb;
      $display("%0d blocks received, %0d completed by filler, %0d lost to ISP resets, %0d core and %0d isp resets",
               received_blocks, filler_blocks, skipped_blocks, core_resets, isp_resets);
      $display("ingress stalls seen at %0d beat positions of a frame", covered);

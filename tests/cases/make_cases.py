@@ -384,13 +384,13 @@ def reject(rng):
                   rejects=lambda t, g, frames: [False, True, True, False])
     segments = [stream.beats]
 
-    # after the reset, bursts of 2 with the first tile whole, then bursts of 3, under egress
-    # stalls
+    # after the reset, bursts of 2 with the first tile whole, then bursts of 4 whose flags
+    # alternate, under egress stalls
     stream = Stream(rng)
     stream.stripe(2, 5, 3, 2, misalign=MISALIGN,
                   rejects=lambda t, g, frames: [False, (t, g) != (0, 0)])
-    stream.stripe(3, 8, 4, 2, misalign=MISALIGN,
-                  rejects=lambda t, g, frames: [False, True, g == 2])
+    stream.stripe(4, 8, 4, 2, misalign=MISALIGN,
+                  rejects=lambda t, g, frames: [False, True, False, True])
     segments.append(stream.beats)
     return segments
 
