@@ -680,6 +680,52 @@ module merge_engine_tb;
                    egress_tvalid |-> !$isunknown({egress_tdata, egress_tlast, egress_tuser}))
     else fail("egress beat is unknown");
 
+  // CORE RESET RELEASE
+  // Edge n is the n-th clk_core edge after rst_core_n rises, and a value at edge n is the one
+  // that edge samples. The partitions take feed beats from edge 5, so a stripe-start beat and
+  // two tile beats taken at edges 3 to 5 leave the skid buffer full until edge 7. Every core
+  // reset of a run releases into that stream, and the power-up release gets the first part.
+  int release_edge = 0;              // 0 while rst_core_n is low
+  bit release_stream = 1'b0;         // edges 3 to 5 took a stripe start and two tile beats
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      release_edge = 0;
+    end else if (release_edge < 9) begin
+      release_edge++;
+      case (release_edge)
+        1, 2: begin
+          if (ingress_tready !== 1'b0) begin
+            fail($sformatf("ingress_tready is %b at edge %0d after rst_core_n rose, not 0", ingress_tready, release_edge));
+          end
+        end
+        3: begin
+          if (ingress_tready !== 1'b1) begin
+            fail($sformatf("ingress_tready is %b at edge 3 after rst_core_n rose, not 1", ingress_tready));
+          end
+          release_stream = ingress_tvalid && ingress_tready && ingress_tuser[2] && ingress_tdata[15];
+        end
+        4: begin
+          release_stream &= ingress_tvalid && ingress_tready && !ingress_tuser[2] && ingress_tuser[0];
+        end
+        5: begin
+          release_stream &= ingress_tvalid && ingress_tready && !ingress_tuser[2];
+          if (!release_stream && core_resets > 0) begin
+            fail($sformatf("core reset %0d: edges 3 to 5 did not take a stripe-start beat and two tile beats, so the partitions' release is unchecked",
+                           core_resets));
+          end
+        end
+        6, 7, 8: begin
+          if (release_stream && ingress_tready !== (release_edge == 8)) begin
+            fail($sformatf("ingress_tready is %b at edge %0d after rst_core_n rose, expected 0 at edges 6 and 7 and 1 at edge 8",
+                           ingress_tready, release_edge));
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
   // WATCHDOG
   always @(posedge clk_core) begin
     if (powered_up && !stop_now) begin
