@@ -100,16 +100,18 @@ module merge_plane_tb;
   logic reset_done = 1'b0;
   int   sent = 0;
 
+  // The pin moves a quarter cycle after an edge, as it does behind the top's synchronizer.
+  // A change at the edge itself would race the partition's own synchronizer.
   initial begin
     repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
+    #(period_ns / 4.0) rst_n = 1'b1;
     if (test == "reset") begin
       wait (sent >= RESET_AT_BEAT);
       @(posedge clk);
-      rst_n <= 1'b0;
+      #(period_ns / 4.0) rst_n = 1'b0;
       repeat (10) @(posedge clk);
-      rst_n <= 1'b1;
-      reset_done <= 1'b1;
+      #(period_ns / 4.0) rst_n = 1'b1;
+      reset_done = 1'b1;
     end
   end
 
@@ -191,6 +193,25 @@ module merge_plane_tb;
     if (merged_valid === 1'b1 && $isunknown(merged_sample)) begin
       errors <= errors + 1;
       $display("cycle %0d: merged sample unknown", cycle);
+    end
+  end
+
+  // PIN RULES
+  // At the n-th edge after rst_core_n rises, since_reset holds n - 1. feed_ready is 0 at
+  // edges 1 to 3 and 1 at edge 4, and the merged marks are 0 without merged_valid.
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    reset_acted <= reset_acted | !rst_n;
+    if (rst_n && since_reset <= 3 && feed_ready !== (since_reset == 3)) begin
+      errors <= errors + 1;
+      $display("cycle %0d: feed_ready is %b at edge %0d after rst_core_n rose", cycle, feed_ready,
+               since_reset + 1);
+    end
+    if (reset_acted && merged_valid === 1'b0 && (merged_tile_start !== 1'b0 || merged_last_tile !== 1'b0)) begin
+      errors <= errors + 1;
+      $display("cycle %0d: merged_tile_start %b merged_last_tile %b without merged_valid", cycle,
+               merged_tile_start, merged_last_tile);
     end
   end
 
