@@ -42,6 +42,16 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# PARTITION BENCH
+# The top-level bench sees the partitions only at the top's ports, so the partition's own bench
+# checks the rules of its pins that the top hides: the release of feed_ready after a reset and
+# the merged marks while merged_valid is low.
+[[extra_bench]]
+top = "merge_plane_tb"
+files = ["tb/models/asap7_cells.sv", "tb/models/fakeram7_256x32.v", "tb/models/fakeram_256x64.v", "tb/units/merge_plane_tb.sv"]
+plusargs = ["+test=stream", "+test=reset"]
+timescale = "1ns/1ps"
+
 # PORTS WITHOUT LOGIC
 [[allow]]
 what = "unread_input"
