@@ -304,15 +304,16 @@ Partition ports
    * - ``merged_sample``
      - out
      - 16
-     - signed 16-bit merged sample
+     - signed 16-bit merged sample, read only with ``merged_valid``
    * - ``merged_tile_start``
      - out
      - 1
-     - with the first merged sample of a tile
+     - 1 with the first merged sample of a tile. 0 in every cycle in which ``merged_valid`` is 0
    * - ``merged_last_tile``
      - out
      - 1
-     - with each merged sample of a tile that was marked last of its stripe
+     - 1 with each merged sample of a tile that was marked last of its stripe. 0 in every
+       cycle in which ``merged_valid`` is 0
    * - ``merged_ready``
      - in
      - 1
@@ -379,7 +380,10 @@ Resets
 
 Each reset pin goes through a synchronizer in its own domain. The synchronizer's output falls
 together with the pin, without a clock, and rises on the second rising edge of its clock after
-the pin rises (the third, if the pin rises close to an edge). ``ingress_tready`` and
+the pin rises. The pins are asynchronous and may rise at any phase. A rise within the first
+stage's setup and hold window of an edge may or may not be taken by that edge, so the output
+then rises on the first edge (a rise just after an edge) or the third (a rise just before
+one). ``ingress_tready`` and
 ``egress_tvalid`` are gated by these outputs, so no port completes a transfer from the moment
 its reset pin falls. All other flops have a synchronous reset from the synchronizer output.
 
@@ -428,9 +432,9 @@ while the ISP domain is in reset and sees the core reset asserted.
        pointer, so the merged output keeps flowing and the blocks written meanwhile are lost.
      -
    * - First cycle after
-     - ``ingress_tready`` is 1 from the edge at which the synchronizer releases, and a beat
-       offered in that cycle is taken. No stripe is open. The first beat that the write side
-       writes afterwards is the first beat of a block.
+     - ``ingress_tready`` rises at the edge at which the synchronizer releases, and a beat
+       offered in the next cycle is taken (see Release of the core reset). No stripe is open.
+       The first beat that the write side writes afterwards is the first beat of a block.
      - The read side discards FIFO beats up to the next first beat of a block, so the first
        beat it offers is a block's beat 0. ``egress_tready`` may be high from the first cycle.
      - As in both columns. No filler is sent.
@@ -444,6 +448,71 @@ The expected stream around a reset is timing dependent. The reference model mark
 of one domain in its expected stream, and its check accepts any received stream that follows
 these rules: before a core reset a prefix of the expected beats and filler to the end of a cut
 block, and around an ISP reset a stop anywhere and a resumption at a later block start.
+
+Release of the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We count the rising edges of ``clk_core`` after ``rst_core_n`` rises: edge 1 is the first
+one, and the value of a signal at edge n is the value that edge samples. The partitions leave
+reset later than the ingress, because their ``rst_core_n`` pin is the top's synchronizer output
+and each partition takes it through a synchronizer of its own. Until then the ingress decoder
+passes no tile beat on, so the skid buffer fills and ``ingress_tready`` falls. The release
+goes as follows, whether ``rst_isp_n`` is high or low at the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Edge
+     - ``ingress_tready``
+     - What happens
+   * - 1, 2
+     - 0
+     - The synchronizer releases at edge 2, and the partitions' ``rst_core_n`` rises with it.
+   * - 3
+     - 1
+     - The first beat is taken.
+   * - 4, 5
+     - 1
+     - From edge 4 the decoder takes configuration beats and discarded tile beats from the
+       skid buffer, one a cycle. A tile beat of an open stripe stays in it.
+   * - 6, 7
+     - 0 while the skid buffer holds two beats
+     - The partitions' ``feed_ready`` is 1 from edge 6, and the decoder's register of it from
+       edge 7.
+   * - 8
+     - 1
+     - The first tile beat left the skid buffer for the partitions at edge 7.
+
+A stripe-start beat followed by the stripe's first tile beats, offered in every cycle from the
+release, is therefore taken at edges 3, 4 and 5, waits at edges 6 and 7 and goes on from
+edge 8.
+
+The table holds when the synchronizer releases at edge 2. When a rise in its first stage's
+window moves the release to edge 1 or 3, every event in the table moves with it, so the first
+beat is taken at edge 2, 3 or 4. A reset of the ISP domain alone does not act on
+``ingress_tready``.
+
+A partition counts the edges after its own ``rst_core_n`` pin rises, which is just after an edge
+of ``clk_core``, so its count has no such range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Edge
+     - ``feed_ready``
+     - What happens
+   * - 1 to 3
+     - 0
+     - The partition's synchronizer releases at edge 2, and ``feed_ready`` is registered.
+   * - 4
+     - 1
+     - The feed buffer is empty, so ``feed_ready`` is 1 from here until the boundary rule
+       lowers it.
+
+``merged_valid``, ``merged_tile_start`` and ``merged_last_tile`` are 0 from the first edge after
+the pin falls until the first merged sample after the release.
 
 
 Where requests meet

@@ -54,7 +54,8 @@ both clocks run at 100 MHz with ``scan_en`` high. There is no separate capture m
 Each reset pin goes through a reset synchronizer in its own domain that asserts
 asynchronously and releases synchronously. All other flops use synchronous reset, because
 no ASAP7 scan flop has an asynchronous clear. The partitions get the synchronized core reset
-and pass it through a reset synchronizer of their own.
+and pass it through a reset synchronizer of their own, so they leave reset two edges after the
+ingress. The cycle-by-cycle release at the ports is given in ``doc/interface.rst``.
 Only control state is reset. Datapath registers have no reset.
 
 
@@ -94,8 +95,9 @@ Top
 - Ingress. An AXI4-Stream slave with a two-entry skid buffer and a registered
   ``ingress_tready``. The decoder separates configuration beats from tile beats, keeps the
   configuration registers and the stripe state, and sends the four 16-bit lanes to the four
-  partitions with the same control bits. ``ingress_tready`` is high only while all four
-  partitions show ``feed_ready``.
+  partitions with the same control bits. A tile beat leaves the skid buffer only while all four
+  partitions show ``feed_ready``, so ``ingress_tready`` falls once the buffer holds two beats
+  that wait for them.
 - Overlap-add. One per plane, each with its own 256 x 256 line buffer.
 - Egress. The packer joins the four planes into one 64-bit beat per sample position and
   orders each 8 x 8 block in raster order. A 16-entry asynchronous FIFO crosses to
