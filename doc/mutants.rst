@@ -1,45 +1,102 @@
 Mutants that survive
 ====================
 
-The sign-off mutant check changes one bit of the RTL at a time and runs the top-level
-testbench (``tb/merge_engine_tb.sv``) on the result. It runs in two configurations:
+The sign-off mutant check changes one bit of the RTL at a time and runs the benches on the
+result. It runs in two configurations:
 
 - ``signoff/merge_plane.toml`` mutates the partition. The four planes share the module, so all
-  four carry the mutant, and the top's RTL around them keeps its assertions.
-- ``signoff/merge_engine.toml`` mutates the whole top with the partitions inside it. A
-  mutant in partition logic then lands in one plane only (``u_plane2`` for every survivor of
-  the current draw).
+  four carry the mutant. Two benches run: the top-level testbench (``tb/merge_engine_tb.sv``),
+  in which the top's RTL around the planes keeps its assertions, and the partition's own bench
+  (``tb/units/merge_plane_tb.sv``, runs ``stream`` and ``reset``), which drives one
+  ``merge_plane`` at its pins.
+- ``signoff/merge_engine.toml`` mutates the whole top with the partitions inside it, flattened
+  into one module. A mutant in partition logic then lands in one plane only (``u_plane2`` for
+  every survivor of the current draw). Only the top-level testbench runs here.
 
-The mutated level is read without its assertions, so a mutant is caught by what the testbench
-sees at the top's ports (the egress beats against the reference model, the AXI4-Stream and
-reset rules, and the watchdog) and, in the partition configuration, by the assertions of the
-top's own RTL. A survivor is answered with a better test wherever the
-specification defines some behaviour that shows it, and the RTL is not changed to remove one.
+The mutated level is read without its assertions. The top-level testbench catches a mutant by
+what it sees at the top's ports: the egress beats against the reference model, the
+AXI4-Stream and reset rules with the release of the core reset edge by edge, and the
+watchdog. The sign-off does not let a bench reach inside the design, so the rules of the
+partition's pins are checked by the partition bench alone, and only in the partition
+configuration. A survivor is answered with a better test wherever the specification defines
+some behaviour that shows it, and the RTL is not changed to remove one.
 
-We went through the ten survivors of the current draw against the RTL and
-``doc/interface.rst``. None of them changes a behaviour that the specification defines at the
-top's ports, so the testbench has no new check or run for them, and all ten still survive.
-We also ran each of them through the eleven bench runs with both ports traced. The egress
-beats and the ingress handshakes matched the unmutated design cycle for cycle in every run,
-except for mutant 13 after a core reset (see below).
-
-The check passes at both levels.
+The figures below come from ``signoff run CONFIG --only lock,design,bench,coverage,mutants``
+on commit 8a5ff73 (before) and a5d495a (after), with the draw that the configuration fixes, so
+the mutant numbers are the same in both. The check passes at both levels in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Configuration
+     - Commit
      - All mutants caught
      - Control mutants caught
      - Survivors
    * - ``merge_plane``
+     - 8a5ff73
      - 26 of 30 (86.7%), one more proved equivalent
      - 17 of 20 (85%)
      - 3, 9, 13, 23, 96, 100, 103
+   * - ``merge_plane``
+     - a5d495a
+     - 27 of 30 (90%), one more proved equivalent
+     - 18 of 20 (90%)
+     - 3, 9, 23, 96, 103
    * - ``merge_engine``
+     - 8a5ff73
      - 27 of 30 (90%)
      - 20 of 20 (100%)
      - 6, 8, 25
+   * - ``merge_engine``
+     - a5d495a
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 6, 8, 25
+
+Coverage stays at 100% of lines and branches at both levels.
+
+
+Caught by the reset and pin rules
+---------------------------------
+
+``doc/interface.rst`` now gives the release of the core reset edge by edge, at the top's ports
+and at the partition's ``rst_core_n`` pin, and says that ``merged_tile_start`` and
+``merged_last_tile`` are 0 whenever ``merged_valid`` is 0. The counts were read from traces of
+the unmutated design in every core reset of the ``core_reset`` and ``reset_phases`` runs and
+at power-up, and the marks were counted in all eleven runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 60
+
+   * - #
+     - Change
+     - Caught by
+   * - 13
+     - ``reset_sync.sv:21``, stage 2 of the partition's reset synchronizer clocked on the
+       falling edge.
+     - The top-level testbench, run ``reset_phases``. The partitions leave reset one edge
+       early and the decoder's copy of ``feed_ready`` is 1 from edge 6, so ``ingress_tready``
+       is 1 at edge 7 of the release instead of 0. The partition bench also catches it, since
+       ``feed_ready`` is 1 at edge 3 of its own count instead of edge 4.
+   * - 100
+     - ``plane_sequencer.sv:362``, ``merged_tile_start`` raised at slot 0 of every pass
+       instead of inverse passes only.
+     - The partition bench, whose check of the marks without ``merged_valid`` fires in the
+       first forward pass. The top reads the mark only with ``merged_valid``, so the
+       top-level testbench cannot see it.
+
+Each new check was also seen to fail on a mutant applied by hand to a copy of the RTL outside
+the repository, in Verilator and in the four-state simulator:
+
+- the top-level release check on mutant 13 (``ingress_tready`` 1 at edge 7), on the top's own
+  synchronizer with stage 2 on the falling edge (1 at edge 2), and on ``ingress_tready`` gated
+  by the later reset register (0 at edge 3),
+- the partition's ``feed_ready`` count on mutant 13 and on stage 1 on the falling edge (1 at
+  edge 3),
+- the marks check on mutant 100 (``merged_tile_start``) and on ``merged_last_tile`` taken
+  without the pipeline enable (1 during a stall of the last tile's inverse pass).
 
 
 Partition configuration
@@ -65,13 +122,6 @@ Partition configuration
        idle pass of even parity fills bank 0 with unused data, and the next even forward or
        inverse pass writes all 256 words again before the column engine reads them, since
        the read and write parities always differ.
-   * - 13
-     - ``reset_sync.sv:21``, stage 2 of the partition's reset synchronizer clocked on the
-       falling edge.
-     - The partitions leave reset one cycle earlier. After a core reset ``ingress_tready``
-       then falls for one cycle instead of two once the skid buffer has filled, and the
-       stream that follows runs one cycle earlier with the same beats. The interface gives
-       neither the partition's reset latency nor that length.
    * - 23
      - ``plane_accumulator.sv:144``, ``compare_bank[0]`` loses its reset.
      - The register is loaded at the first enabled cycle after a reset. The word it selects
@@ -82,17 +132,15 @@ Partition configuration
        0, with or without a push.
      - The entry under the write pointer holds no beat still to be read. It is either free
        or, in a full buffer, the oldest beat, which the head register already holds.
-   * - 100
-     - ``plane_sequencer.sv:362``, ``merged_tile_start`` raised at slot 0 of every pass
-       instead of inverse passes only.
-     - The extra pulses come with ``merged_valid`` low. The top reads
-       ``merged_tile_start`` only in an assertion that waits for ``merged_valid``, and the
-       interface does not say what the mark shows while ``merged_valid`` is low.
    * - 103
      - ``plane_accumulator.sv:283``, weight bank 1 written during stalls as well.
      - A write held at the add point or the q write point is repeated in each stalled cycle
        with the address and data that the next enabled cycle writes. Reads wait for the
        pipeline to advance, so no read of the bank falls in between.
+
+The partition bench stalls ``merged_ready`` for 1 to 24 cycles at random offsets of every
+pass, which the top never does, and mutants 9 and 103 still survive it, as their reasons
+predict.
 
 
 Top configuration
@@ -119,19 +167,9 @@ Top configuration
    * - 25
      - ``reset_sync.sv:13``, stage 1 of ``u_plane2``'s reset synchronizer clocked on the
        falling edge.
-     - Plane 2 leaves reset one cycle before the other three. The top sends feed beats only
-       while all four ``feed_ready`` are high and every sequencer waits for the first beat,
-       so the planes stay in lock-step and the ports see no change.
-
-Open points
------------
-
-Two of the reasons above rest on behaviour that ``doc/interface.rst`` leaves open:
-
-- how many cycles the partitions take to leave reset after the top's synchronizer releases,
-  and so how long ``ingress_tready`` is low after the first beats that follow a core reset
-  (two cycles in the RTL),
-- the value of ``merged_tile_start`` while ``merged_valid`` is low.
-
-If the interface fixes the first, mutant 13 can be caught at the ingress port. The second can
-only be seen at the partition's own pins, which the top-level testbench does not reach.
+     - Plane 2 raises ``feed_ready`` at edge 5 of the release instead of edge 6, and the other
+       three planes at edge 6 as specified. The decoder waits for all four, so the top's ports
+       do not change, and every sequencer waits for the first beat, so the planes stay in
+       lock-step. The change breaks the partition's ``feed_ready`` count, which the partition
+       bench checks, but that bench runs only in the partition configuration, and in this one
+       the bench may not look at ``u_plane2``'s pins. It survives for that reason alone.
