@@ -54,7 +54,9 @@ the mutant numbers are the same in both. The check passes at both levels in both
      - 20 of 20 (100%)
      - 6, 8, 25
 
-Coverage stays at 100% of lines and branches at both levels.
+Coverage stays at 100% of lines and branches at both levels. With the top-level release
+check alone (commit ab61e72) the partition configuration caught 27 of 30 and 17 of 20, and
+mutant 100 still survived.
 
 
 Caught by the reset and pin rules
