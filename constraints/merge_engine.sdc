@@ -43,7 +43,10 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driving cell, because the SoC times its own driver.
+if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS

@@ -6,8 +6,8 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 
-# The SDC is read without its driving cell (SDC_NO_DRIVERS), because the top times the
-# partition's inputs with its own drivers. On the routed partition the tree is built, so the
+# The SDC is read without its driving cell (SDC_NO_DRIVERS), because the level above times
+# the inputs with its own drivers. On the routed partition the tree is built, so the
 # clock is propagated and the port delays count from its mean arrival. A placed partition
 # gives an early view with an ideal clock.
 set routed [expr {[[[ord::get_db_block] findNet clk_core] getWire] ne "NULL"}]
@@ -21,7 +21,8 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name merge_plane $::env(OUTPUT_LIB)
+write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name [[ord::get_db_block] getName] \
+  $::env(OUTPUT_LIB)
 
 # M1 to M5 are closed over the whole partition; the top routes across it on M6 and M7.
 if {[info exists ::env(OUTPUT_LEF)]} {
