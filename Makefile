@@ -95,6 +95,7 @@ $(TOP_SYNTH): $(call stamp,synth-$(TOP))
 # (floorplan and scan targets), plane-final and top-final (to GDS and views)
 -include flow/plane.mk flow/top.mk
 include flow/checks.mk
+include flow/handoff.mk
 SIGNOFF_CHECKS += check-scan check-xprop check-flat check-targets
 PLANE_DIR ?= $(BUILD)/$(PLANE)/layout
 PLANE_PLACED_DEF ?= $(PLANE_DIR)/5_place.def

@@ -1,0 +1,203 @@
+ifndef HANDOFF_MK
+HANDOFF_MK := 1
+
+# The layout's own makefiles, flow/plane.mk and flow/top.mk, are included before this one.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_REVISIONS = base reject
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = ss tt ff
+
+# SOURCES OF EACH REVISION
+# A revision is given by the layout folders of its two levels. Each holds final.odb, final.v,
+# final.spef and final.gds, and the partition's also views/ with its LEF and its Liberty at
+# ss, tt and ff, under the names that the base's final and view stages use.
+HANDOFF_PLANE_base = $(PLANE_DIR)
+HANDOFF_TOP_base = $(TOP_DIR)
+HANDOFF_PLANE_reject ?= $(BUILD)/merge_plane_reject/layout
+HANDOFF_TOP_reject ?= $(BUILD)/merge_engine_reject/layout
+
+# The reject revision's layouts are written by its ECO stage. A file that no rule makes stops
+# the hand-off here, by name, rather than leaving a view out.
+$(HANDOFF_PLANE_reject)/%:
+	@echo "hand-off: $@ is missing; build the reject revision's layout first"
+	@exit 1
+$(HANDOFF_TOP_reject)/%:
+	@echo "hand-off: $@ is missing; build the reject revision's layout first"
+	@exit 1
+
+# SETTINGS
+# The netlist leaves out fillers and taps, which have no logic and no Liberty. Obstructions of
+# the abstracts stop at each level's highest routing layer.
+HANDOFF_NO_LOGIC = $(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R
+HANDOFF_PLANE_TOP_LAYER = $(lastword $(subst -, ,$(PLANE_LAYERS)))
+HANDOFF_TOP_TOP_LAYER = $(lastword $(subst -, ,$(TOP_LAYERS)))
+
+# The top is timed with the partition's views of the same revision.
+handoff_top_libs = $(call asap7_cell_libs,$(1)) $(ASAP7_LIB)/fakeram7_256x256.lib $(2)
+
+copy = @mkdir -p $(@D) && cp -f $< $@
+
+# RULES OF ONE REVISION
+# $(1) is the revision. Its layout folders, its hand-off folders and the work folders that hold
+# the logs and checks are named by these, which the template expands for each revision.
+plane_source = $(HANDOFF_PLANE_$(1))
+top_source = $(HANDOFF_TOP_$(1))
+plane_out = $(HANDOFF)/$(1)/$(PLANE)
+top_out = $(HANDOFF)/$(1)/$(TOP)
+plane_work = $(HANDOFF)/$(1)/work/$(PLANE)
+top_work = $(HANDOFF)/$(1)/work/$(TOP)
+
+define handoff_revision
+
+# PARTITION: COPIES
+$(plane_out)/$(PLANE).gds: $(plane_source)/final.gds
+	$$(copy)
+$(plane_out)/$(PLANE).lef: $(plane_source)/views/$(PLANE).lef
+	$$(copy)
+$(plane_out)/$(PLANE)_%.lib: $(plane_source)/views/$(PLANE)_%.lib
+	$$(copy)
+$(plane_out)/$(PLANE).v: $(plane_source)/final.v
+	$$(copy)
+
+# The kit's extraction rules have one model, so the parasitics of every corner are the same.
+$(plane_out)/$(PLANE)_%.spef: $(plane_source)/final.spef
+	$$(copy)
+
+# PARTITION: PIN ORDER
+$(plane_out)/$(PLANE)_pins.csv: $(plane_source)/final.odb flow/handoff/views.tcl
+	@mkdir -p $$(@D) $(plane_work)
+	@INPUT_DB=$$< OUTPUT_PINS=$$@ $$(call run_layout,flow/handoff/views.tcl,$(plane_work)/views.log)
+
+# PARTITION: CONSTRAINTS
+# The project's SDC of each mode, read on the final database and written out resolved
+$(plane_out)/$(PLANE)_%.sdc: $(plane_source)/final.odb $(plane_out)/$(PLANE)_ss.spef $(PLANE_SDC) \
+  flow/handoff/constraints.tcl
+	@mkdir -p $$(@D) $(plane_work)
+	@PLATFORM_DIR=$(ASAP7) SLOW_LIB_FILES="$$(strip $$(call plane_libs,SS))" \
+	  FAST_LIB_FILES="$$(strip $$(call plane_libs,FF))" INPUT_DB=$$< INPUT_SPEF=$(plane_out)/$(PLANE)_ss.spef \
+	  ROLE=project MODE=$$* SDC=$(PLANE_SDC) OUTPUT_SDC=$$@ OUTPUT_SLACK=$(plane_work)/sdc_$$*_project.txt \
+	  $$(call run_layout,flow/handoff/constraints.tcl,$(plane_work)/sdc_$$*_project.log)
+
+# PARTITION: CHECKS
+# Each hand-off SDC is read in a session of its own, as the SoC would read it.
+$(plane_work)/sdc_%_handoff.txt: $(plane_out)/$(PLANE)_%.sdc $(plane_out)/$(PLANE)_ss.spef \
+  flow/handoff/constraints.tcl
+	@PLATFORM_DIR=$(ASAP7) SLOW_LIB_FILES="$$(strip $$(call plane_libs,SS))" \
+	  FAST_LIB_FILES="$$(strip $$(call plane_libs,FF))" \
+	  INPUT_DB=$(plane_source)/final.odb INPUT_SPEF=$(plane_out)/$(PLANE)_ss.spef \
+	  ROLE=handoff MODE=$$* SDC=$$< OUTPUT_SLACK=$$@ \
+	  $$(call run_layout,flow/handoff/constraints.tcl,$(plane_work)/sdc_$$*_handoff.log)
+
+$(plane_work)/check_views.log: $(plane_out)/$(PLANE).lef $(plane_out)/$(PLANE)_pins.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),$(plane_out)/$(PLANE)_$(corner).lib) flow/handoff/check_views.tcl
+	@mkdir -p $$(@D)
+	@TECH_LEF=$(ASAP7_TECH_LEF) BLOCK_LEF=$(plane_out)/$(PLANE).lef DESIGN=$(PLANE) \
+	  TOP_LAYER=$(HANDOFF_PLANE_TOP_LAYER) PINS=$(plane_out)/$(PLANE)_pins.csv \
+	  LIB_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(plane_out)/$(PLANE)_$(corner).lib)" \
+	  $$(call run_layout,flow/handoff/check_views.tcl,$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(plane_work)/check_netlist.log: $(plane_out)/$(PLANE).v flow/handoff/check_netlist.tcl
+	@mkdir -p $$(@D)
+	@LIB_FILES="$$(strip $$(call plane_libs,SS))" NETLIST=$$< DESIGN=$(PLANE) BLOCKS="$(PLANE_MACROS)" \
+	  $$(call run_layout,flow/handoff/check_netlist.tcl,$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(plane_work)/check_gds.log: $(plane_out)/$(PLANE).gds $(plane_out)/$(PLANE).lef flow/handoff/check_gds.py
+	@mkdir -p $$(@D)
+	@$$(call run_logged,python3 flow/handoff/check_gds.py --gds $$< --lef $(plane_out)/$(PLANE).lef \
+	  --design $(PLANE) --instances fakeram7_256x32=4 fakeram_256x64=2 --empty 'fakeram*',$$@.tmp)
+	@mv $$@.tmp $$@
+
+# TOP: COPIES
+$(top_out)/$(TOP).gds: $(top_source)/final.gds
+	$$(copy)
+$(top_out)/$(TOP)_%.spef: $(top_source)/final.spef
+	$$(copy)
+
+# TOP: ABSTRACT, NETLIST AND PIN ORDER
+$(top_work)/abstract.lef: $(top_source)/final.odb flow/handoff/views.tcl
+	@mkdir -p $(top_out) $(top_work)
+	@INPUT_DB=$$< OUTPUT_PINS=$(top_out)/$(TOP)_pins.csv OUTPUT_OUTLINE=$(top_work)/outline.txt OUTPUT_LEF=$$@ \
+	  OUTPUT_VERILOG=$(top_out)/$(TOP).v REMOVE_CELLS="$(HANDOFF_NO_LOGIC)" \
+	  $$(call run_layout,flow/handoff/views.tcl,$(top_work)/views.log)
+
+$(top_out)/$(TOP)_pins.csv $(top_out)/$(TOP).v $(top_work)/outline.txt: $(top_work)/abstract.lef ;
+
+$(top_out)/$(TOP).lef: $(top_work)/abstract.lef $(top_work)/outline.txt flow/handoff/outline_lef.py
+	@python3 flow/handoff/outline_lef.py --lef $$< --outline $(top_work)/outline.txt \
+	  --tech-lef $(ASAP7_TECH_LEF) --top-layer $(HANDOFF_TOP_TOP_LAYER) --out $$@
+
+# TOP: TIMING MODEL
+# One corner a session, from the SDC without its driving cell, as for the partition's views
+$(top_out)/$(TOP)_%.lib: $(top_source)/final.odb $(top_out)/$(TOP)_ss.spef $(plane_out)/$(PLANE)_%.lib \
+  $(TOP_SDC) flow/plane/abstract.tcl
+	@mkdir -p $$(@D) $(top_work)
+	@PLATFORM_DIR=$(ASAP7) \
+	  LIB_FILES="$$(strip $$(call handoff_top_libs,$$(corner_$$*),$(plane_out)/$(PLANE)_$$*.lib))" \
+	  SDC=$(TOP_SDC) SDC_NO_DRIVERS=1 INPUT_DB=$$< INPUT_SPEF=$(top_out)/$(TOP)_ss.spef \
+	  LIBRARY_NAME=$(TOP)_$$* OUTPUT_LIB=$$@ \
+	  $$(call run_layout,flow/plane/abstract.tcl,$(top_work)/model_$$*.log)
+
+# TOP: CONSTRAINTS
+$(top_out)/$(TOP)_%.sdc: $(top_source)/final.odb $(top_out)/$(TOP)_ss.spef $(plane_out)/$(PLANE)_ss.lib \
+  $(plane_out)/$(PLANE)_ff.lib $(TOP_SDC) flow/handoff/constraints.tcl
+	@mkdir -p $$(@D) $(top_work)
+	@PLATFORM_DIR=$(ASAP7) SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_ss.lib))" \
+	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_ff.lib))" \
+	  INPUT_DB=$$< INPUT_SPEF=$(top_out)/$(TOP)_ss.spef \
+	  ROLE=project MODE=$$* SDC=$(TOP_SDC) OUTPUT_SDC=$$@ OUTPUT_SLACK=$(top_work)/sdc_$$*_project.txt \
+	  $$(call run_layout,flow/handoff/constraints.tcl,$(top_work)/sdc_$$*_project.log)
+
+# TOP: CHECKS
+$(top_work)/sdc_%_handoff.txt: $(top_out)/$(TOP)_%.sdc $(top_out)/$(TOP)_ss.spef flow/handoff/constraints.tcl
+	@PLATFORM_DIR=$(ASAP7) SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_ss.lib))" \
+	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_ff.lib))" \
+	  INPUT_DB=$(top_source)/final.odb INPUT_SPEF=$(top_out)/$(TOP)_ss.spef \
+	  ROLE=handoff MODE=$$* SDC=$$< OUTPUT_SLACK=$$@ \
+	  $$(call run_layout,flow/handoff/constraints.tcl,$(top_work)/sdc_$$*_handoff.log)
+
+$(top_work)/check_views.log: $(top_out)/$(TOP).lef $(top_out)/$(TOP)_pins.csv $(top_work)/outline.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(top_out)/$(TOP)_$(corner).lib) flow/handoff/check_views.tcl
+	@mkdir -p $$(@D)
+	@TECH_LEF=$(ASAP7_TECH_LEF) BLOCK_LEF=$(top_out)/$(TOP).lef DESIGN=$(TOP) \
+	  TOP_LAYER=$(HANDOFF_TOP_TOP_LAYER) PINS=$(top_out)/$(TOP)_pins.csv OUTLINE=$(top_work)/outline.txt \
+	  LIB_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(top_out)/$(TOP)_$(corner).lib)" \
+	  $$(call run_layout,flow/handoff/check_views.tcl,$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(top_work)/check_netlist.log: $(top_out)/$(TOP).v $(plane_out)/$(PLANE)_ss.lib flow/handoff/check_netlist.tcl
+	@LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_ss.lib))" NETLIST=$$< DESIGN=$(TOP) \
+	  BLOCKS="$(PLANE) fakeram7_256x256" $$(call run_layout,flow/handoff/check_netlist.tcl,$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(top_work)/check_gds.log: $(top_out)/$(TOP).gds $(top_out)/$(TOP).lef flow/handoff/check_gds.py
+	@$$(call run_logged,python3 flow/handoff/check_gds.py --gds $$< --lef $(top_out)/$(TOP).lef \
+	  --design $(TOP) --instances $(PLANE)=4 fakeram7_256x256=4 --empty 'fakeram*',$$@.tmp)
+	@mv $$@.tmp $$@
+
+# SUMMARY
+handoff_products_$(1) := \
+  $(foreach level,$(PLANE) $(TOP),$(addprefix $(HANDOFF)/$(1)/$(level)/$(level), \
+    .gds .lef .v _pins.csv $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+handoff_checks_$(1) := $(foreach work,$(plane_work) $(top_work), \
+  $(foreach mode,$(HANDOFF_MODES),$(work)/sdc_$(mode)_handoff.txt) \
+  $(work)/check_views.log $(work)/check_netlist.log $(work)/check_gds.log)
+
+$(HANDOFF)/$(1)/summary.txt: $$(handoff_products_$(1)) $$(handoff_checks_$(1)) flow/handoff/report.py
+	@python3 flow/handoff/report.py --folder $(HANDOFF)/$(1) --level $(PLANE) --level $(TOP) \
+	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) --out $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF)/$(1)/summary.txt
+
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+# TARGETS
+.PHONY: handoff
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+
+endif
