@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The burst merge engine (``merge_engine``) is one hard block of about 330 x 310 um, with a notch
-at its north-east corner for the ISP statistics block. It contains four hardened instances of
+The burst merge engine (``merge_engine``) is one hard block of 325.836 x 298.350 um, with a
+notch at its north-east corner for the ISP statistics block. It contains four hardened instances of
 the partition ``merge_plane`` and 4 line buffer SRAMs of its own. The ports and their
 behaviour are in ``doc/interface.rst`` and the design in ``doc/spec.rst``.
 
@@ -10,11 +10,12 @@ behaviour are in ``doc/interface.rst`` and the design in ``doc/spec.rst``.
 Outline and pins
 ----------------
 
-- The outline is a rectangle with a notch of about 100 x 108 um (30% of the width by 35% of
-  the height) at the north-east corner. The ISP statistics block goes in the notch. The engine
-  has no cells, pins or routing there.
-- Ingress (``ingress_*``), both clocks, both resets and the scan ports are on the west edge.
-  Egress (``egress_*``) is on the south edge, near the south-east end.
+- The outline is a rectangle with a notch of 92.718 x 102.600 um (28% of the width by 34% of
+  the height) at the north-east corner, from x = 233.118 um and y = 195.750 um to the block's
+  edges. The ISP statistics block goes in the notch. The engine has no cells, pins or routing
+  there.
+- Ingress (``ingress_*``), both clocks, both resets and the scan ports are on the west edge, on
+  M4. Egress (``egress_*``) is on the south edge, near the south-east end, on M5.
 - The block routes on M1 to M7. M8 and above are free over the block for SoC routing.
 
 
@@ -80,6 +81,186 @@ Scan
 - The reset synchronizers are not on any chain.
 
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views for chip integration into ``build/handoff/REVISION/LEVEL/``,
+for each revision (``base``, ``reject``) and each level (``merge_engine``, ``merge_plane``).
+It then loads every view again and writes what it found into
+``build/handoff/REVISION/summary.txt``. The views are build products and are not kept in the
+repository. ``make handoff-base`` builds the base revision alone, once its layout is
+built, in 40 s (16 s with ``make -j4``). The run is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - File
+     - Contents
+     - Written from
+   * - ``LEVEL.gds``
+     - layout, with the partitions as child cells of the top
+     - the level's final GDS, copied
+   * - ``LEVEL.lef``
+     - abstract: signal pins, supply straps, obstructions
+     - partition: its view stage; top: its final database, notch cut out
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model of the functional mode, one corner each
+     - the final database and its parasitics, one corner a session
+   * - ``LEVEL.v``
+     - final netlist, without fillers and taps
+     - partition: its final stage; top: its final database
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - extracted parasitics
+     - the final stage's extraction
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, standing alone
+     - the level's SDC, read on the final database and written out
+   * - ``LEVEL_pins.csv``
+     - pin order: pin, direction, edge, layer, position along the edge (um)
+     - the final database
+
+Placement
+~~~~~~~~~
+
+- The top's LEF gives ``SIZE 325.836 BY 298.35``, the bounding box. LEF 5.8 has no other
+  outline for a macro, and the kit's technology LEF has no overlap layer, so the notch is
+  shown by the obstructions. On every layer up to M7 the obstruction is one ``POLYGON`` along
+  the outline, which leaves the notch free on all layers. M8 and above have no obstruction
+  over the block, so the SoC's grid can reach the M7 straps and its wires can cross the block.
+- A placer that checks overlaps against ``SIZE`` will report the ISP statistics block in the
+  notch as an overlap with the engine. That overlap is expected, and it must stay inside the
+  notch.
+- The top's GDS and timing models already hold the four partitions. Its netlist instantiates
+  ``merge_plane``, so the engine's whole netlist is the top's and the partition's together.
+  The partition's LEF (98.550 x 142.020 um, obstructions on M1 to M5) and models are needed
+  only to time or place a partition on its own.
+- The kit has no layout for its SRAMs, so ``fakeram7_256x32``, ``fakeram_256x64`` and
+  ``fakeram7_256x256`` are empty cells in the GDS. They take the memories' own layout when
+  the SoC's GDS is merged.
+
+Timing models
+~~~~~~~~~~~~~
+
+- ``ss`` is SS (0.63 V, 100 C) for setup, ``ff`` is FF (0.77 V, 0 C) for hold and ``tt`` is TT
+  (0.70 V, 25 C).
+- The models are of the functional mode, with ``scan_en`` at 0. Scan shift is timed at the
+  SoC on the netlist and parasitics, with the shift SDC.
+- No driving cell is counted into the models' input arcs, so the SoC times its own drivers.
+  The top's model holds the partitions through their own models.
+- The top's model leaves out the exceptions that end inside the block. Those are the egress
+  FIFO's crossings, and no port path passes through them.
+- Paths through the SRAMs rest on their typical-only views with a 10% derate, so the models'
+  figures on those paths are estimates.
+
+Constraints
+~~~~~~~~~~~
+
+- Each SDC holds the clocks, uncertainty, derates, case analysis on ``scan_en``, exceptions,
+  input drivers and output loads of ``doc/constraints.rst`` for one mode. It sources no file.
+- Every port delay is a number, given against a reference pin (``-reference_pin``). That pin
+  is the clock pin of the register whose clock arrival is closest to the mean arrival at the
+  level's registers, at both the slow and the fast corner of the final database. An input
+  delay of 400 ps therefore means that the input settles 400 ps after the clock edge reaches
+  the block's registers, not its clock port. The SoC's own side of each port must fit in the
+  rest of the period counted that way.
+- The reference pins and the exceptions name pins of the final netlist, so an SDC belongs to
+  the netlist, parasitics and layout of its own revision.
+
+Parasitics
+~~~~~~~~~~
+
+- The kit's extraction rules have one RC model, so the three SPEF files of a level hold the
+  same extraction under each corner's name.
+- For flat timing, the top's SPEF is read for the top and the partition's with ``-path`` for
+  each of ``u_plane0`` to ``u_plane3``.
+- The top's SPEF was extracted for timing and holds coupling capacitance as capacitance to
+  ground. The partition's keeps its couplings.
+
+Pin order
+~~~~~~~~~
+
+One row per signal pin, edge by edge. West and east edges run from north to south, and north
+and south edges from west to east, as the pins were placed. An edge is named by the side that
+it faces, and the position is y on the west and east edges and x on the north and south
+edges, counted from the block's origin. The top has 86 pins on the west edge (M4) and 70 on
+the south edge (M5). The partition has 40 on its west edge and 20 on its east edge, all on M4.
+Supply pins are the straps of the LEF and are not listed.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Loaded again, and must hold
+   * - SDC
+     - Read in a session of its own on the final database and the hand-off SPEF, with the slow
+       and fast corners. The worst setup slack (slow), the worst hold slack (fast) and the worst
+       slack through every port equal those of the project's SDC read the same way. The file
+       calls no helper, and no warning names it.
+   * - LEF, Liberty, pin order
+     - Read into one session with the technology LEF. Every corner's model has exactly the
+       LEF's signal pins, and the pin order lists the same pins on the same layers. On each
+       layer the obstructions fill the outline and stay inside it, below the level's highest
+       routing layer.
+   * - Netlist
+     - Linked against the cells at SS and the SRAM views, and the top's also against the
+       partition's ``ss`` model. Every instance is a library cell.
+   * - GDS
+     - Read by KLayout: one top cell named after the level, its box equal to the LEF's
+       ``SIZE``, the SRAMs and partitions placed, and no empty cell but the SRAMs.
+
+Each check was seen to fail once on a broken input, as listed in the commit that added
+``make handoff``.
+
+On the base revision (``make handoff-base`` on commit 4f93f4b) both SDCs of each level and
+mode time the final database alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Worst setup slack, project / hand-off SDC
+     - Worst hold slack, project / hand-off SDC
+   * - ``merge_plane``
+     - ``func``
+     - +9.146 / +9.146 ps
+     - +8.561 / +8.561 ps
+   * - ``merge_plane``
+     - ``shift``
+     - +6773.202 / +6773.202 ps
+     - +8.561 / +8.561 ps
+   * - ``merge_engine``
+     - ``func``
+     - +28.763 / +28.763 ps
+     - +9.917 / +9.917 ps
+   * - ``merge_engine``
+     - ``shift``
+     - +321.449 / +321.449 ps
+     - +9.917 / +9.917 ps
+
+These figures come from the layout tool's timer on the final stage's extraction. Sign-off
+extracts again with its own rules and reads +35.4 ps (partition) and +35.0 ps (top) of setup
+slack in ``func`` at SS. The partition's +9.1 ps is a path in the row engine
+(``u_row.b_cos[4]`` to ``u_row.product_im_low[28]``). With ``scan_en`` left free, as in the
+final stage's own report, the partition's worst setup slack is +22.5 ps. We have not traced
+either difference.
+
+The reject revision
+~~~~~~~~~~~~~~~~~~~
+
+The reject revision is read from the layout folders in ``HANDOFF_PLANE_reject`` and
+``HANDOFF_TOP_reject`` (by default ``build/merge_plane_reject/layout`` and
+``build/merge_engine_reject/layout``). Each must hold ``final.odb``, ``final.v``,
+``final.spef`` and ``final.gds``, and the partition's also ``views/merge_plane.lef`` and
+``views/merge_plane_ss.lib``, ``_tt.lib`` and ``_ff.lib``. Until they exist, ``make handoff``
+stops and names the first missing file, and ``make handoff-base`` is not affected.
+
+
 A partition instance
 --------------------
 
@@ -97,8 +278,8 @@ instance needs:
 - The top's M6 and M7 straps over it, joined to its M5 supply pins (0.408 um straps at a
   5.376 um pitch). The whole current of the partition, 50.3 mW at the sustained workload,
   enters through those pins. The partition routes on M1 to M5 only.
-- Its LEF, Liberty (functional and scan shift at SS and FF), GDS and netlist views, which the
-  partition's own build produces.
+- Its LEF, Liberty (functional mode at SS, TT and FF), GDS, netlist, SPEF and SDC, which are
+  among the hand-off views above.
 
 
 Alignment reject
