@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The burst merge engine (``merge_engine``) is one hard block of 325.836 x 298.350 um, with a
-notch at its north-east corner for the ISP statistics block. It contains four hardened instances of
+The burst merge engine (``merge_engine``) is one hard block with a notch at its north-east
+corner for the ISP statistics block. It contains four hardened instances of
 the partition ``merge_plane`` and 4 line buffer SRAMs of its own. The ports and their
 behaviour are in ``doc/interface.rst`` and the design in ``doc/spec.rst``.
 
@@ -10,10 +10,9 @@ behaviour are in ``doc/interface.rst`` and the design in ``doc/spec.rst``.
 Outline and pins
 ----------------
 
-- The outline is a rectangle with a notch of 92.718 x 102.600 um (28% of the width by 34% of
-  the height) at the north-east corner, from x = 233.118 um and y = 195.750 um to the block's
-  edges. The ISP statistics block goes in the notch. The engine has no cells, pins or routing
-  there.
+- The outline is a rectangle with a notch at the north-east corner. Both sizes, from the
+  build that the README's figures come from, are in ``doc/floorplan.rst`` (Top). The ISP
+  statistics block goes in the notch. The engine has no cells, pins or routing there.
 - Ingress (``ingress_*``), both clocks, both resets and the scan ports are on the west edge, on
   M4. Egress (``egress_*``) is on the south edge, near the south-east end, on M5.
 - The block routes on M1 to M7. M8 and above are free over the block for SoC routing.
@@ -123,18 +122,18 @@ built, in 40 s (16 s with ``make -j4``). The run is not part of CI.
 Placement
 ~~~~~~~~~
 
-- The top's LEF gives ``SIZE 325.836 BY 298.35``, the bounding box. LEF 5.8 has no other
-  outline for a macro, and the kit's technology LEF has no overlap layer, so the notch is
-  shown by the obstructions. On every layer up to M7 the obstruction is one ``POLYGON`` along
-  the outline, which leaves the notch free on all layers. M8 and above have no obstruction
-  over the block, so the SoC's grid can reach the M7 straps and its wires can cross the block.
+- The top's LEF gives the die's bounding box as its ``SIZE``. LEF 5.8 has no other outline
+  for a macro, and the kit's technology LEF has no overlap layer, so the notch is shown by the
+  obstructions. On every layer up to M7 the obstruction is one ``POLYGON`` along the outline,
+  which leaves the notch free on all layers. M8 and above have no obstruction over the block,
+  so the SoC's grid can reach the M7 straps and its wires can cross the block.
 - A placer that checks overlaps against ``SIZE`` will report the ISP statistics block in the
   notch as an overlap with the engine. That overlap is expected, and it must stay inside the
   notch.
 - The top's GDS and timing models already hold the four partitions. Its netlist instantiates
   ``merge_plane``, so the engine's whole netlist is the top's and the partition's together.
-  The partition's LEF (98.550 x 142.020 um, obstructions on M1 to M5) and models are needed
-  only to time or place a partition on its own.
+  The partition's LEF (obstructions on M1 to M5) and models are needed only to time or place
+  a partition on its own.
 - The kit has no layout for its SRAMs, so ``fakeram7_256x32``, ``fakeram_256x64`` and
   ``fakeram7_256x256`` are empty cells in the GDS. They take the memories' own layout when
   the SoC's GDS is merged.
