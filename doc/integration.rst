@@ -252,39 +252,17 @@ either difference.
 The reject revision
 ~~~~~~~~~~~~~~~~~~~
 
-The reject revision is read from the layout folders in ``HANDOFF_PLANE_reject`` and
-``HANDOFF_TOP_reject`` (by default ``build/merge_plane_reject/layout`` and
-``build/merge_engine_reject/layout``). Each must hold ``final.odb``, ``final.v``,
-``final.spef`` and ``final.gds``, and the partition's also ``views/merge_plane.lef`` and
-``views/merge_plane_ss.lib``, ``_tt.lib`` and ``_ff.lib``. Until they exist, ``make handoff``
-stops and names the first missing file, and ``make handoff-base`` is not affected.
+The reject revision changes the partition alone, so its top is the base top's routed layout,
+timed with the reject partition's views, and only the top's GDS is merged again. Its sources
+are named by three variables:
 
+- ``HANDOFF_PLANE_reject``, the partition's layout folder (by default
+  ``build/merge_plane_reject/layout``). It holds ``final.odb``, ``final.v``, ``final.spef``,
+  ``final.gds`` and ``views/`` with ``merge_plane.lef`` and the ``ss``, ``tt`` and ``ff``
+  Liberty.
+- ``HANDOFF_TOP_reject``, the top's layout folder (by default the base top's).
+- ``HANDOFF_TOP_GDS_reject``, the top's GDS (by default
+  ``build/merge_engine_reject/layout/final.gds``).
 
-A partition instance
---------------------
-
-The four partitions are placed by the top, R0, in a 2 x 2 array with 12 um channels. Each
-instance needs:
-
-- ``clk_core`` from the top's tree on its west edge, balanced with the top's registers at its
-  port registers.
-- The top's synchronized core reset on ``rst_core_n``, which the partition's own reset
-  synchronizer takes again, so that it asserts with the pin and releases on the partition's
-  clock.
-- Its ``feed_*`` and ``cfg_*`` from registers in the top and its ``merged_*`` into registers
-  in the top, with the handshake rules of ``doc/interface.rst``.
-- ``scan_en`` and its four chain inputs and outputs.
-- The top's M6 and M7 straps over it, joined to its M5 supply pins (0.408 um straps at a
-  5.376 um pitch). The whole current of the partition, 50.3 mW at the sustained workload,
-  enters through those pins. The partition routes on M1 to M5 only.
-- Its LEF, Liberty (functional mode at SS, TT and FF), GDS, netlist, SPEF and SDC, which are
-  among the hand-off views above.
-
-
-Alignment reject
-----------------
-
-The aligner's per-frame reject flag goes on ``ingress_tuser`` bit 3 with the first beat of a
-frame. The base revision carries it and ignores it, and the later revision drops that frame
-from the merge. Both revisions have the same ports, so the aligner can set the flag with
-either.
+Until the reject partition and the top's GDS exist, ``make handoff`` stops and names the
+first missing file. ``make handoff-base`` is not affected.

@@ -8,20 +8,25 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
 
 # SOURCES OF EACH REVISION
-# A revision is given by the layout folders of its two levels. Each holds final.odb, final.v,
-# final.spef and final.gds, and the partition's also views/ with its LEF and its Liberty at
-# ss, tt and ff, under the names that the base's final and view stages use.
+# A revision is given by the partition's layout folder, the top's layout folder and the top's
+# GDS. The partition's folder holds final.odb, final.v, final.spef, final.gds and views/ with
+# the LEF and the Liberty at ss, tt and ff; the top's holds final.odb, final.v and final.spef,
+# all under the names that the base's stages use. The reject revision changes the partition
+# alone, so its top is the base top's routed layout, timed with the reject partition's views,
+# and only the top's GDS is merged again.
 HANDOFF_PLANE_base = $(PLANE_DIR)
 HANDOFF_TOP_base = $(TOP_DIR)
+HANDOFF_TOP_GDS_base = $(TOP_DIR)/final.gds
 HANDOFF_PLANE_reject ?= $(BUILD)/merge_plane_reject/layout
-HANDOFF_TOP_reject ?= $(BUILD)/merge_engine_reject/layout
+HANDOFF_TOP_reject ?= $(TOP_DIR)
+HANDOFF_TOP_GDS_reject ?= $(BUILD)/merge_engine_reject/layout/final.gds
 
-# The reject revision's layouts are written by its ECO stage. A file that no rule makes stops
-# the hand-off here, by name, rather than leaving a view out.
+# The reject revision's partition and top GDS are written by its ECO stage. A file there that
+# no rule makes stops the hand-off, by name, rather than leaving a view out.
 $(HANDOFF_PLANE_reject)/%:
 	@echo "hand-off: $@ is missing; build the reject revision's layout first"
 	@exit 1
-$(HANDOFF_TOP_reject)/%:
+$(dir $(HANDOFF_TOP_GDS_reject))%:
 	@echo "hand-off: $@ is missing; build the reject revision's layout first"
 	@exit 1
 
@@ -42,6 +47,7 @@ copy = @mkdir -p $(@D) && cp -f $< $@
 # the logs and checks are named by these, which the template expands for each revision.
 plane_source = $(HANDOFF_PLANE_$(1))
 top_source = $(HANDOFF_TOP_$(1))
+top_gds = $(HANDOFF_TOP_GDS_$(1))
 plane_out = $(HANDOFF)/$(1)/$(PLANE)
 top_out = $(HANDOFF)/$(1)/$(TOP)
 plane_work = $(HANDOFF)/$(1)/work/$(PLANE)
@@ -110,7 +116,7 @@ $(plane_work)/check_gds.log: $(plane_out)/$(PLANE).gds $(plane_out)/$(PLANE).lef
 	@mv $$@.tmp $$@
 
 # TOP: COPIES
-$(top_out)/$(TOP).gds: $(top_source)/final.gds
+$(top_out)/$(TOP).gds: $(top_gds)
 	$$(copy)
 $(top_out)/$(TOP)_%.spef: $(top_source)/final.spef
 	$$(copy)
