@@ -95,8 +95,9 @@ close $file
 puts "HANDOFF [llength $ordered] signal pins written in order"
 
 # ABSTRACT AND NETLIST
-# The abstract blocks every occupied layer over the bounding box; the notch is cut out of it
-# afterwards. The netlist leaves out the fillers and taps, which have no logic and no Liberty.
+# The abstract blocks every layer of the technology over the bounding box. The notch and the
+# layers above the block's own are cleared afterwards. The netlist leaves out the fillers and
+# taps, which have no logic and no Liberty.
 if {[info exists ::env(OUTPUT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
 }
