@@ -161,8 +161,8 @@ Constraints
   is the clock pin of the register whose clock arrival is closest to the mean arrival at the
   level's registers, at both the slow and the fast corner of the final database. An input
   delay of 400 ps therefore means that the input settles 400 ps after the clock edge reaches
-  the block's registers, not its clock port. The SoC's own side of each port must fit in the
-  rest of the period counted that way.
+  the block's registers, not its clock port. The input and output delays are the time that
+  the SoC's side of each port may take, counted that way.
 - The reference pins and the exceptions name pins of the final netlist, so an SDC belongs to
   the netlist, parasitics and layout of its own revision.
 
