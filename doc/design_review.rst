@@ -139,4 +139,18 @@ Cases of the second reading
      - The command's default for a hardened block is the power of that block's own run, so
        the top counts 50.3 mW for each partition (239 mW in all). The partition's M5 pins were
        widened and the top's M6 and M7 straps sized for that load.
-     - The top's static drop in its whole sign-off run: 2.33% against 2.4% (``top_07``).
+     - The top's static drop in its whole sign-off run: 2.34% against 2.4% (``top_08``), and
+       a bound of 2.36% with the reject revision's power (``top_11``).
+   * - R5
+     - A reset synchronizer stage clocked on the falling edge, or ``merged_tile_start`` raised
+       while ``merged_valid`` is low, passes every bench run, because the interface leaves the
+       cycle of the first ``ingress_tready`` after a core reset and the marks' value without
+       ``merged_valid`` open.
+     - low
+     - The interface gives the release of a core reset edge by edge at the top's ports and at
+       the partition's reset pin, and holds ``merged_tile_start`` and ``merged_last_tile`` at
+       0 while ``merged_valid`` is 0.
+     - The top-level bench's release check in ``core_reset`` and ``reset_phases``, and the
+       partition bench's pin checks (``stream``, ``reset``) in the partition's sign-off
+       configuration. Mutants 13 and 100 are caught; 25 breaks only a partition pin rule
+       that the top's mutant run cannot see (``doc/mutants.rst``).
