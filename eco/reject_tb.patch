@@ -1,5 +1,5 @@
 diff --git a/tb/merge_engine_tb.sv b/tb/merge_engine_tb.sv
-index 295b263..8e534e7 100644
+index ca98ea4..47a0650 100644
 --- a/tb/merge_engine_tb.sv
 +++ b/tb/merge_engine_tb.sv
 @@ -62,6 +62,7 @@ module merge_engine_tb;
@@ -64,11 +64,12 @@ index 295b263..8e534e7 100644
      end
      ready_seen = ingress_tready;
  
-@@ -378,11 +394,12 @@ module merge_engine_tb;
+@@ -378,11 +394,13 @@ module merge_engine_tb;
        switch_pending = 1'b0;
        frame_beat = 0;
        in_forward_frame = 1'b0;
 +      frame_rejected = 1'b0;
++      previous_first = 1'b1;        // no flag change before the segment's second frame
      end
  
      // offer, or hold a beat that is waiting
@@ -78,7 +79,7 @@ index 295b263..8e534e7 100644
             && ingress_position < ingress_base[sending_segment] + ingress_length[sending_segment];
        if (offer) begin
          word = ingress_mem[ingress_position];
-@@ -864,6 +881,81 @@ module merge_engine_tb;
+@@ -910,6 +928,81 @@ module merge_engine_tb;
      end
    endtask
  
@@ -160,7 +161,7 @@ index 295b263..8e534e7 100644
    // THROUGHPUT
    // Cycles per tile from the spacing of blocks inside each band, one block per tile.
    // The spacing of tile starts at the ingress is printed beside it.
-@@ -899,6 +991,8 @@ module merge_engine_tb;
+@@ -945,6 +1038,8 @@ module merge_engine_tb;
    // MAIN
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -169,7 +170,7 @@ index 295b263..8e534e7 100644
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period_ns));
      ingress_random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
-@@ -942,11 +1036,14 @@ module merge_engine_tb;
+@@ -988,11 +1083,14 @@ module merge_engine_tb;
        end
        "end_of_image": begin
        end
@@ -185,7 +186,7 @@ index 295b263..8e534e7 100644
  
      if (!stop_now) begin
        load_case();
-@@ -963,6 +1060,7 @@ module merge_engine_tb;
+@@ -1009,6 +1107,7 @@ module merge_engine_tb;
            "isp_reset": isp_reset_scenario();
            "reset_phases": reset_phase_scenario();
            "stall_sweep": stall_sweep_scenario();
@@ -193,7 +194,7 @@ index 295b263..8e534e7 100644
            default: ;
          endcase
        end
-@@ -992,6 +1090,11 @@ module merge_engine_tb;
+@@ -1038,6 +1137,11 @@ module merge_engine_tb;
      $display("%0d blocks received, %0d completed by filler, %0d lost to ISP resets, %0d core and %0d isp resets",
               received_blocks, filler_blocks, skipped_blocks, core_resets, isp_resets);
      $display("ingress stalls seen at %0d beat positions of a frame", covered);
