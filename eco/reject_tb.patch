@@ -206,3 +206,16 @@ index ca98ea4..47a0650 100644
      if (test_name == "workload") begin
        $display("FIGURE tile_cycles %0d", tile_cycles());
      end
+diff --git a/tb/units/merge_plane_tb.sv b/tb/units/merge_plane_tb.sv
+index a26b519..880caef 100644
+--- a/tb/units/merge_plane_tb.sv
++++ b/tb/units/merge_plane_tb.sv
+@@ -36,7 +36,7 @@ module merge_plane_tb;
+     void'($value$plusargs("test=%s", test));
+     void'($urandom(seed));
+     $readmemh("tests/cases/units/merge_plane_feed.mem", feed_words);
+-    $readmemh("tests/cases/units/merge_plane_expect.mem", expect_words);
++    $readmemh("tests/cases/units/merge_plane_expect_reject.mem", expect_words);
+     first_beats = int'(feed_words[0]);
+     total_beats = int'(feed_words[1]);
+     first_samples = int'(expect_words[0]);

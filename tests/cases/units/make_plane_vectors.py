@@ -7,6 +7,8 @@ merge_plane_feed.mem    feed beats; line 0 holds the beat count of the first str
 merge_plane_expect.mem  merged samples in output order; line 0 holds the sample count of the
                         first stripe, line 1 the total, then one sample per line, from bit 0
                         up: sample 16, tile start, last tile, N - 1 of its tile 3
+merge_plane_expect_reject.mem
+                        the same for the reject revision, which drops the flagged frames
 
 Two stripes: the first ends with a tile marked last, then the second starts a new run.
 Tiles mix N = 2 to 8 and p = 0 to 11, smooth and noisy frames, full scale and zero tiles.
@@ -49,11 +51,13 @@ def frames_of(rng, n, kind):
 
 
 def feed_beats(frames, power, last_tile, rng):
+    """Feed beats of one tile and the reject flag of each frame, set on later frames only."""
     beats = []
+    rejects = []
     n = len(frames)
     for k, frame in enumerate(frames):
-        # A reject flag on a later frame must change nothing in this revision.
         reject = 1 if k > 0 and rng.random() < 0.3 else 0
+        rejects.append(bool(reject))
         for r in range(16):
             for c in range(16):
                 first = r == 0 and c == 0
@@ -65,11 +69,11 @@ def feed_beats(frames, power, last_tile, rng):
                 beat |= (n - 1) << 18
                 beat |= power << 21
                 beats.append(beat)
-    return beats
+    return beats, rejects
 
 
-def expect_samples(frames, power, last_tile):
-    tile = model.merge_tile(frames, power)
+def expect_samples(frames, power, last_tile, rejects=None):
+    tile = model.merge_tile(frames, power, rejects)
     samples = []
     for position, (r, c) in enumerate(model.MERGED_ORDER):
         word = model.to_unsigned(tile[r][c], 16)
@@ -91,17 +95,21 @@ def main():
     rng = random.Random(20260)
     beats = []
     samples = []
+    reject_samples = []
     first_beats = first_samples = 0
     for index, stripe in enumerate(STRIPES):
         for t, (n, power, kind) in enumerate(stripe):
             last_tile = 1 if t == len(stripe) - 1 else 0
             frames = frames_of(rng, n, kind)
-            beats += feed_beats(frames, power, last_tile, rng)
+            tile_beats, rejects = feed_beats(frames, power, last_tile, rng)
+            beats += tile_beats
             samples += expect_samples(frames, power, last_tile)
+            reject_samples += expect_samples(frames, power, last_tile, rejects)
         if index == 0:
             first_beats, first_samples = len(beats), len(samples)
     write("merge_plane_feed.mem", first_beats, beats, 7)
     write("merge_plane_expect.mem", first_samples, samples, 6)
+    write("merge_plane_expect_reject.mem", first_samples, reject_samples, 6)
 
 
 if __name__ == "__main__":
