@@ -77,8 +77,10 @@ Findings of the first review
      - low
      - The exponent code is unsigned and 0 is its smallest value; the base carries the
        reject bit through the pin register and the feed FIFO with a keep attribute.
-     - The ECO bench (reject on a middle and on the last frame against stored sums of small
-       and large exponent), written with the ECO revision.
+     - ``reject`` in the reject revision's bench: rejected middle, last and all later frames
+       at p from 0 to 11, so against stored exponents of 0 and far above it. For every tile
+       at p above 0 the case generator checks that the egress changes if a rejected frame
+       keeps its exponent.
 
 Budget notes
 ------------

@@ -175,3 +175,94 @@ Top configuration
        lock-step. The change breaks the partition's ``feed_ready`` count, which the partition
        bench checks, but that bench runs only in the partition configuration, and in this one
        the bench may not look at ``u_plane2``'s pins. It survives for that reason alone.
+
+
+Reject revision
+---------------
+
+The reject revision is the base with ``eco/reject_rtl.patch`` and ``eco/reject_tb.patch``
+applied to a copy by ``make reject-src``. Its benches compare with the reference model with
+the reject option on. The top-level testbench adds the run ``reject`` and plays its workload
+on the case ``workload_reject``, and the partition bench reads expected samples with the
+flagged frames dropped.
+
+The figures come from ``signoff run CONFIG --only lock,design,bench,coverage,mutants`` on
+commit 871598a. The revision had no sign-off configurations of its own yet, so CONFIG was a
+copy of ``signoff/merge_plane.toml`` or ``signoff/merge_engine.toml`` whose design description
+is ``designs/merge_plane_reject.json`` or ``designs/merge_engine_reject.json``, with the
+partition bench taken from the patched copy. Both checks pass at both levels, and coverage is
+100% of lines and branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All mutants caught
+     - Control mutants caught
+     - Survivors
+   * - ``merge_plane``, reject
+     - 27 of 30 (90%), one more proved equivalent
+     - 18 of 20 (90%)
+     - 3, 9, 23, 96, 103
+   * - ``merge_engine``, reject
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 7, 8, 25
+
+The partition's draw is the base's. The top's draw has one new mutant, 6, in which
+``u_plane1``'s feed buffer takes the reject bit of its head register as 0
+(``plane_feed_fifo.sv:103``). The run ``reject`` catches it. Every survivor is a base
+survivor on a line that the reject patch leaves alone, and the reasons given above hold for
+it. Mutant 7 of the reject draw is mutant 6 of the base draw (``plane_divider.sv:68``), and
+the others keep their numbers. In the patched copy mutant 3 is at ``plane_sequencer.sv:364``,
+23 at ``plane_accumulator.sv:146``, 103 at ``plane_accumulator.sv:285`` and 8 at
+``plane_sequencer.sv:118``.
+
+Neither draw has a mutant in the three flag registers or in the cleared contribution, so we
+applied eleven changes by hand to a copy of the patched RTL outside the repository and ran
+the twelve runs of the top-level testbench in Verilator on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change in ``plane_sequencer.sv`` or ``plane_accumulator.sv``
+     - Runs that fail
+   * - flag on the reference frame kept (``frame != 0`` dropped)
+     - ``configuration``, ``reject``
+   * - exponent of a rejected contribution not cleared
+     - ``workload``, ``random_stalls`` (both seeds), ``reject``
+   * - weight of a rejected contribution not cleared
+     - ``reject``
+   * - ``acc_reject`` also loaded while the pipeline is stalled
+     - ``random_stalls`` (both seeds), ``reject``
+   * - ``acc_reject`` loaded at accumulator slot 0 instead of 255
+     - ``workload``, ``random_stalls`` (both seeds), ``reject``
+   * - ``acc_reject`` loaded from ``current_reject``
+     - ``workload``, ``random_stalls`` (both seeds), ``reject``
+   * - ``current_reject`` loaded at every pop, not only a frame's first
+     - ``workload``, ``random_stalls`` (both seeds), ``reject``
+   * - ``current_reject`` and ``previous_reject`` without reset
+     - none
+   * - ``acc_reject`` without reset
+     - none
+   * - ``previous_reject`` loaded at slot 255 while stalled
+     - none
+   * - ``current_reject`` loaded at slot 0 of a frame pass while stalled
+     - none
+
+Only ``reject`` sees the weight change, because a zero exponent shifts the rejected weight
+right by the stored exponent, and only its tiles at p = 0 keep that exponent at 0. The four
+changes that pass cannot be seen at the ports:
+
+- After a reset each flag is loaded before it is read. ``current_reject`` takes 0 at the
+  first frame's head, since a flag on a tile's first frame is dropped, ``previous_reject``
+  takes that at the end of the pass, and ``acc_reject`` takes it at accumulator slot 255,
+  before the first frame pass reaches the accumulator. The core reset of the run ``reject``
+  falls with all three at 1, and the tiles after it come out right.
+- ``previous_reject`` is read only at accumulator slot 255, once a pass. While the pipeline is
+  stalled at row slot 255 no frame head is popped, so ``current_reject`` does not change and
+  the early load gives the value of the wrap that follows.
+- While the pipeline is stalled at slot 0 of a frame pass, ``current_reject`` may take the
+  flag of a head that is not yet valid. The pop that ends the stall loads it again, and it is
+  read only at the wrap that ends the pass.
