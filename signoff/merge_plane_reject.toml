@@ -62,6 +62,16 @@ model = ["build/reject/src/tb/models/fakeram7_256x32.v"]
 name = "fakeram_256x64"
 model = ["build/reject/src/tb/models/fakeram_256x64.v"]
 
+# PARTITION BENCH
+# The top-level bench sees the partitions only at the top's ports, so the partition's own bench
+# checks the rules of its pins that the top hides: the release of feed_ready after a reset and
+# the merged marks while merged_valid is low.
+[[extra_bench]]
+top = "merge_plane_tb"
+files = ["build/reject/src/tb/models/asap7_cells.sv", "build/reject/src/tb/models/fakeram7_256x32.v", "build/reject/src/tb/models/fakeram_256x64.v", "build/reject/src/tb/units/merge_plane_tb.sv"]
+plusargs = ["+test=stream", "+test=reset"]
+timescale = "1ns/1ps"
+
 # PORTS WITHOUT LOGIC
 [[allow]]
 what = "unread_input"
