@@ -178,7 +178,7 @@ bench:
 # Every landing: the benches of both revisions with their coverage and mutants, the partition
 # through global placement and its proof against the RTL, each level's constraints on its placed
 # or synthesized design (the top timed by the placed partition's view), the floorplan and scan
-# targets, and the model's own tests. Each step prints its time.
+# targets, and the own tests of the model and of the netlist patch. Each step prints its time.
 CI = $(BUILD)/ci
 took = echo "$@: $$SECONDS s"
 
@@ -219,7 +219,7 @@ ci-targets: ci-place
 	SECONDS=0; $(MAKE) --no-print-directory plane-check; $(took)
 
 ci-model:
-	SECONDS=0; python3 -m pytest -q model; $(took)
+	SECONDS=0; python3 -m pytest -q model tests/eco; $(took)
 
 # SIGN-OFF
 # Outside CI: every level from a clean checkout to GDS, the sign-off command on each, then the
