@@ -124,9 +124,11 @@ base's locked limits and repeat the base configurations' other entries.
   cells_resized``, at most 200, and ``cells_moved`` at most 309, which is 1% of the base's
   30,934 placed cells. The sign-off command measures both, so the project's targets check
   does not repeat them.
-- The top's layout is the base top's final DEF, copied into the revision's build folder. Its
-  ``[frozen]`` table starts from the base top's DEF and keeps netlist, placement and clock
-  tree. Its partition macro names the reject partition's views, GDS and sign-off report.
+- The top's layout is the base top's final DEF itself, and only its GDS is merged again with
+  the reject partition's. Its partition macro names the reject partition's views, GDS and
+  sign-off report. The top has no ``[frozen]`` table: the sign-off command refuses a frozen
+  start that is the final layout itself, which it finds by the files' content, and here the
+  two are one file.
 
 ``make signoff`` signs off the base and then the revision, and runs the project's own checks
 on each (``make check-reject`` passes ``REVISION=reject`` to the same checks). CI runs the

@@ -145,23 +145,19 @@ REJECT_VIEWS := $(REJECT_DIR)/views/merge_plane.lef \
   $(foreach corner,ss tt ff,$(REJECT_DIR)/views/merge_plane_$(corner).lib)
 
 # TOP
-# The base top's routed layout, copied as the revision's own, with the reject partition's GDS
-# in place of the base's. KLayout finds the LEFs from the DEF's folder.
+# The base top's routed layout with the reject partition's GDS in place of the base's.
+# KLayout finds the LEFs from the DEF's folder, which is the base top's.
 REJECT_TOP_LEFS := $(ASAP7)/lef/fakeram7_256x256.lef $(REJECT_DIR)/views/merge_plane.lef
-
-$(REJECT_TOP_DIR)/final.def: $(TOP_DIR)/final.def
-	@mkdir -p $(@D)
-	cp $< $@
 
 $(REJECT_TOP_DIR)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt $(REJECT_DIR)/views/merge_plane.lef
 	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --reference-dir $(REJECT_TOP_DIR) --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(REJECT_TOP_LEFS)
+	  --reference-dir $(TOP_DIR) --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(REJECT_TOP_LEFS)
 
-$(REJECT_TOP_DIR)/final.gds: $(REJECT_TOP_DIR)/final.def $(REJECT_TOP_DIR)/klayout.lyt $(PLANE_CELL_GDS) $(REJECT_DIR)/final.gds
+$(REJECT_TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(REJECT_TOP_DIR)/klayout.lyt $(PLANE_CELL_GDS) $(REJECT_DIR)/final.gds
 	@echo "eco: top GDS with the reject partition"
 	@GDS_ALLOW_EMPTY='fakeram.*' $(call run_logged,klayout -zz -rd design_name=merge_engine \
-	  -rd in_def=$(REJECT_TOP_DIR)/final.def -rd in_files="$(PLANE_CELL_GDS) $(REJECT_DIR)/final.gds" -rd seal_file= \
+	  -rd in_def=$(TOP_DIR)/final.def -rd in_files="$(PLANE_CELL_GDS) $(REJECT_DIR)/final.gds" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(REJECT_TOP_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py,$(REJECT_TOP_DIR)/final_gds.log)
 
@@ -172,7 +168,7 @@ reject-place: $(REJECT_DIR)/2_place.odb
 reject-route: $(REJECT_DIR)/4_route.odb
 reject-plane-final: $(REJECT_DIR)/final.def $(REJECT_DIR)/final.gds $(REJECT_DIR)/final.png $(REJECT_VIEWS) \
   $(REJECT_DIR)/final.spef $(REJECT_DIR)/scan_chains.txt $(REJECT_DIR)/change_paths.log
-reject-top-final: $(REJECT_TOP_DIR)/final.def $(REJECT_TOP_DIR)/final.gds
+reject-top-final: $(REJECT_TOP_DIR)/final.gds
 reject-final: reject-plane-final reject-top-final
 
 endif

@@ -1,16 +1,13 @@
 include = ["signoff/merge_engine.limits.toml", "signoff/merge_engine.sources.toml"]
 design = "designs/merge_engine_reject.json"
 
-# The top's netlist and layout are the base's, and only the partition is the reject revision.
+# The top's netlist and routed layout are the base's own files, and only the partition and the
+# GDS are the reject revision's. There is no [frozen] table: the layout is the base top's DEF
+# itself, which the sign-off command refuses to compare with itself.
 [files]
 synth = "build/merge_engine/synth/merge_engine.v"
-def = "build/merge_engine_reject/layout/final.def"
+def = "build/merge_engine/layout/final.def"
 gds = "build/merge_engine_reject/layout/final.gds"
-
-# FROZEN BASE
-[frozen]
-start = "build/merge_engine/layout/final.def"
-keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # MODES
 [[mode]]
