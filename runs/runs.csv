@@ -23,3 +23,6 @@ top_11,merge_engine,2d2a9f7,static drop bound with the reject revision's power,,
 top_10b,merge_engine,2d2a9f7 with lane registers fenced to the pin side,global route (stopped on congestion),-1497 (layout; before repair),-355115,,31861 tracks,,,,top_10_overlap_add_path.rst
 plane_09a,merge_plane_reject,8b067da,ECO to GDS and sign-off without bench (FAIL equiv),-50.0 (layout; placement estimate),-78.3,+6.6 (layout),0,,,,plane_09_reject_eco.rst
 plane_09b,merge_plane_reject,8776076,ECO to GDS and sign-off without bench (all groups run passed; record not yet written),+35.4,0,+8.6,0,0,4759,30952,plane_09_reject_eco.rst
+plane_10,merge_plane_reject,8f9a5e3,whole sign-off (PASS),+35.4,0,+8.6,0,0,4759,30952,plane_10_reject_signoff_pass.rst
+top_12a,merge_engine_reject,3c6427e,whole sign-off (FAIL frozen),+35.0,0,+8.8,0,0,4498,28184,top_12_reject_signoff_pass.rst
+top_12b,merge_engine_reject,2ecac3d,whole sign-off (PASS),+35.0,0,+8.8,0,0,4498,28184,top_12_reject_signoff_pass.rst
