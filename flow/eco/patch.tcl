@@ -52,6 +52,7 @@ foreach cell $patch_cells {
 }
 
 # CONNECTIONS OF THE NEW CELLS
+global_connect
 foreach connection $patch_connections {
   lassign $connection inst_name pin net_name
   set iterm [[dict get $instances $inst_name] findITerm $pin]
