@@ -445,16 +445,14 @@ def main():
     # that repair added, then input ports, which keep their own buffers.
     clock_nets = set()
     for instance, (cell_name, pins) in base.instances.items():
-        if cells[cell_name].leaf:
-            for pin in ("CLK", "clk"):
-                if pin in pins:
-                    net = pins[pin]
-                    for _ in range(100):
-                        clock_nets.add(net)
-                        driver = base.driver.get(net)
-                        if not driver or driver[0] is None or cells[base.instances[driver[0]][0]].leaf:
-                            break
-                        net = next(iter(base.instances[driver[0]][1][p] for p in cells[base.instances[driver[0]][0]].inputs))
+        net = pins.get("CLK", pins.get("clk")) if cells[cell_name].leaf else None
+        while net is not None and net not in clock_nets:
+            clock_nets.add(net)
+            driver = base.driver.get(net)
+            if not driver or driver[0] is None:
+                break
+            driver_cell, driver_pins = base.instances[driver[0]]
+            net = None if cells[driver_cell].leaf else driver_pins.get(cells[driver_cell].inputs[0])
 
     def rank(net):
         driver = base.driver.get(net)
@@ -481,7 +479,7 @@ def main():
     # unchanged where its cone is small enough; a larger one is taken as unchanged, and the
     # sign-off command's equivalence check then proves the patched netlist register by register.
     new_ends = endpoints(new, cells, skip_pins, skip_ports)
-    base_ends = endpoints(base, cells, skip_pins | set(arguments.scan_pins.split()), skip_ports)
+    base_ends = endpoints(base, cells, skip_pins, skip_ports)
     changed = []
     by_signature = 0
     added_registers = []
