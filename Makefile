@@ -229,21 +229,24 @@ ci-model:
 .PHONY: signoff signoff-plane signoff-top signoff-reject-plane signoff-reject-top
 signoff: signoff-top $(SIGNOFF_CHECKS) signoff-reject-top check-reject
 
+# --record after a change that moves the recorded figures, --release for a release
+SIGNOFF_FLAGS ?=
+
 signoff-plane: plane-final
-	$(SIGNOFF) run signoff/$(PLANE).toml
+	$(SIGNOFF) run signoff/$(PLANE).toml $(SIGNOFF_FLAGS)
 
 # The feed points are committed for the sign-off configuration and must equal the ones just
 # written from the routed top.
 signoff-top: signoff-plane top-final
 	cmp $(BUILD)/$(TOP)/layout/power_sources.toml signoff/$(TOP).sources.toml \
 	  || { echo "signoff/$(TOP).sources.toml differs from the routed top's feed points: copy it over"; exit 1; }
-	$(SIGNOFF) run signoff/$(TOP).toml
+	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 signoff-reject-plane: signoff-top $(SIGNOFF_CHECKS) reject-plane-final
-	$(SIGNOFF) run signoff/$(PLANE)_reject.toml
+	$(SIGNOFF) run signoff/$(PLANE)_reject.toml $(SIGNOFF_FLAGS)
 
 signoff-reject-top: signoff-reject-plane reject-top-final
-	$(SIGNOFF) run signoff/$(TOP)_reject.toml
+	$(SIGNOFF) run signoff/$(TOP)_reject.toml $(SIGNOFF_FLAGS)
 
 .PHONY: clean
 clean:

@@ -126,9 +126,10 @@ base's locked limits and repeat the base configurations' other entries.
   does not repeat them.
 - The top's layout is the base top's final DEF itself, and only its GDS is merged again with
   the reject partition's. Its partition macro names the reject partition's views, GDS and
-  sign-off report. The top has no ``[frozen]`` table: the sign-off command refuses a frozen
-  start that is the final layout itself, which it finds by the files' content, and here the
-  two are one file.
+  sign-off report. The command refuses a frozen start that is the final layout itself, which
+  it finds by the files' content, so the top's ``[frozen]`` table starts from the base top's
+  routed layout before fill (written from its detailed-route database) and keeps netlist,
+  placement and clock tree.
 
 ``make signoff`` signs off the base and then the revision, and runs the project's own checks
 on each (``make check-reject`` passes ``REVISION=reject`` to the same checks). CI runs the

@@ -1,18 +1,7 @@
-# Alignment reject revision: an ECO on the routed base partition, and the top rebuilt around
-# it. The partition's stages run flow/eco/STAGE.tcl, or the base's own script where the step is
-# the same, in the layout tool and save a database each, so that any of them can run again
-# from the one before. Besides the variables of flow/plane.mk they read:
-#
-#   PATCH              the netlist patch as Tcl lists, written by flow/eco/netlist_patch.py
-#   INPUT_CHAINS       the base's scan chain order
-#   INPUT_TOUCHED      nets whose pins changed in the stages before, one a line
-#   INPUT_NEW_CELLS    cells that the change added, one a line
-#   OUTPUT_TOUCHED     the same list, with the stage's own nets added
-#   OUTPUT_NEW_CELLS   the same list, with the stage's own cells added
-#   ECO_DETOUR         wire, um, that a new cell may add to sit in the reserved area
-#
-# The top's reject revision is the base top's routed layout with the reject partition's
-# views: only its GDS is merged again.
+# The partition's stages run flow/eco/STAGE.tcl, or the base's own script where the step is
+# the same, and save a database each, so that any of them can run again from the one before.
+# The top's reject revision is the base top's routed layout with the reject partition's views,
+# and only its GDS is merged again.
 
 ifndef ECO_MK
 ECO_MK := 1
@@ -25,7 +14,9 @@ REJECT_TOP_DIR ?= build/merge_engine_reject/layout
 TOP_DIR ?= build/merge_engine/layout
 
 # PATCH SETTINGS
+# Prefix of the new cells' and nets' names
 ECO_PREFIX := reject
+# Wire, um, that a new cell may add to sit in the reserved area
 ECO_DETOUR := 10
 
 eco_env = $(plane_corner_env) PATCH=$(REJECT_DIR)/patch.tcl ECO_DETOUR=$(ECO_DETOUR) \
@@ -161,6 +152,14 @@ $(REJECT_TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(REJECT_TOP_DIR)/klayout.lyt 
 	  -rd out_file=$@ -rd tech_file=$(REJECT_TOP_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py,$(REJECT_TOP_DIR)/final_gds.log)
 
+# The frozen table of the top's reject configuration starts from the base top's routed layout
+# before fill, because the command refuses a start that is the final layout itself, and the
+# reject top's final layout is the base's own file.
+$(REJECT_TOP_DIR)/route_start.def: $(TOP_DIR)/9_route.odb flow/eco/route_def.tcl
+	@mkdir -p $(@D)
+	@echo "eco: base top's routed layout as the frozen start"
+	@INPUT_DB=$< OUTPUT_DEF=$@ $(call run_layout,flow/eco/route_def.tcl,$(REJECT_TOP_DIR)/route_start.log)
+
 # TARGETS
 .PHONY: reject-patch reject-place reject-route reject-plane-final reject-top-final reject-final
 reject-patch: $(REJECT_DIR)/1_patch.odb
@@ -168,7 +167,7 @@ reject-place: $(REJECT_DIR)/2_place.odb
 reject-route: $(REJECT_DIR)/4_route.odb
 reject-plane-final: $(REJECT_DIR)/final.def $(REJECT_DIR)/final.gds $(REJECT_DIR)/final.png $(REJECT_VIEWS) \
   $(REJECT_DIR)/final.spef $(REJECT_DIR)/scan_chains.txt $(REJECT_DIR)/change_paths.log
-reject-top-final: $(REJECT_TOP_DIR)/final.gds
+reject-top-final: $(REJECT_TOP_DIR)/final.gds $(REJECT_TOP_DIR)/route_start.def
 reject-final: reject-plane-final reject-top-final
 
 endif

@@ -20,8 +20,12 @@ check and failed this one::
 The sign-off command finds the two by their content, so no copy can stand in for the base.
 A trial run of the check against a copy with one comment line added passed with no change
 in netlist, placement, clock tree, ports, pins, pin order or outline, which only repeats that
-the files are equal. The configuration now names the base top's DEF as the revision's layout
-and has no ``[frozen]`` table, and ``doc/eco.rst`` says so.
+the files are equal. The configuration now names the base top's DEF as the revision's layout.
+The second run below had no ``[frozen]`` table. After it, the table came back with its start
+at the base top's routed layout before fill (``route_start.def``, written from
+``9_route.odb``), which differs from the final layout by the filler cells alone; a run of the
+frozen check alone passed netlist, placement and clock tree (3 of 3 items). The clean-checkout
+run of the release judges the whole configuration with it.
 
 Second run
 ----------

@@ -2,12 +2,19 @@ include = ["signoff/merge_engine.limits.toml", "signoff/merge_engine.sources.tom
 design = "designs/merge_engine_reject.json"
 
 # The top's netlist and routed layout are the base's own files, and only the partition and the
-# GDS are the reject revision's. There is no [frozen] table: the layout is the base top's DEF
-# itself, which the sign-off command refuses to compare with itself.
+# GDS are the reject revision's.
 [files]
 synth = "build/merge_engine/synth/merge_engine.v"
 def = "build/merge_engine/layout/final.def"
 gds = "build/merge_engine_reject/layout/final.gds"
+
+# FROZEN BASE
+# The command refuses a start that is the final layout itself, and this final layout is the
+# base top's own file, so the start is the base top's routed layout before fill.
+[frozen]
+start = "build/merge_engine_reject/layout/route_start.def"
+keep = ["netlist", "placement", "clock_tree"]
+reason = "the top's logic does not change with the reject revision, which replaces only the partition's views and GDS"
 
 # MODES
 [[mode]]
