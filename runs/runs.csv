@@ -26,3 +26,7 @@ plane_09b,merge_plane_reject,8776076,ECO to GDS and sign-off without bench (all 
 plane_10,merge_plane_reject,8f9a5e3,whole sign-off (PASS),+35.4,0,+8.6,0,0,4759,30952,plane_10_reject_signoff_pass.rst
 top_12a,merge_engine_reject,3c6427e,whole sign-off (FAIL frozen),+35.0,0,+8.8,0,0,4498,28184,top_12_reject_signoff_pass.rst
 top_12b,merge_engine_reject,2ecac3d,whole sign-off (PASS),+35.0,0,+8.8,0,0,4498,28184,top_12_reject_signoff_pass.rst
+release_01,merge_plane,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.4,0,+8.6,0,0,4753,30934,release_01_clean_checkout.rst
+release_01,merge_engine,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.0,0,+8.8,0,0,4498,28184,release_01_clean_checkout.rst
+release_01,merge_plane_reject,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.4,0,+8.6,0,0,4759,30952,release_01_clean_checkout.rst
+release_01,merge_engine_reject,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.0,0,+8.8,0,0,4498,28184,release_01_clean_checkout.rst

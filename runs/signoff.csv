@@ -31,18 +31,18 @@ merge_engine_reject,timed_endpoints,29426
 merge_engine_reject,wire_length_um,282718
 merge_plane,bench_cycles,42239
 merge_plane,bench_tile_cycles,2304
-merge_plane,cell_area_um2,4762.37
+merge_plane,cell_area_um2,4752.69
 merge_plane,core_area_um2,13481.1
 merge_plane,die_area_um2,13996.1
 merge_plane,excepted_endpoints,0
 merge_plane,exceptions,2
-merge_plane,hold_slack_ns,0.009623
+merge_plane,hold_slack_ns,0.008579
 merge_plane,period_ns,0.943
-merge_plane,power_mw,50.0573
-merge_plane,setup_slack_ns,0.0358
+merge_plane,power_mw,50.2626
+merge_plane,setup_slack_ns,0.035411
 merge_plane,synth_cells,29067
 merge_plane,timed_endpoints,22144
-merge_plane,wire_length_um,155833
+merge_plane,wire_length_um,157180
 merge_plane_reject,bench_cycles,42239
 merge_plane_reject,bench_tile_cycles,2304
 merge_plane_reject,cell_area_um2,4758.69
