@@ -11,6 +11,12 @@ export FLOW_HOME
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 SIGNOFF = signoff
 
+# SPEED GRADE
+# The layout is built and repaired at the 1.12 GHz grade's period of clk_core, in ps, which the
+# constraints read. A layout that meets it also meets the 1.06 GHz grade.
+CLK_CORE_PERIOD = 892
+export CLK_CORE_PERIOD
+
 # build/ is a link to a cache folder outside the checkout
 BUILD_CACHE ?= $(HOME)/.cache/merge_engine/build
 ifeq ($(wildcard $(BUILD)/.),)
@@ -73,7 +79,7 @@ synth-plane: $(PLANE_SYNTH)
 synth-top: $(TOP_SYNTH)
 
 $(call stamp,synth-$(PLANE)): $(PLANE_RTL) $(PLANE_SDC) $(PLANE_MACRO_LIBS) $(TOOLS_FILES)
-$(call stamp,synth-$(PLANE)): STAGE_SETTINGS = $(SYNTH_VERSION) $(PLANE_SYNTH_ARGS) $(SYNTH_ARGS)
+$(call stamp,synth-$(PLANE)): STAGE_SETTINGS = $(SYNTH_VERSION) $(PLANE_SYNTH_ARGS) $(SYNTH_ARGS) $(CLK_CORE_PERIOD)
 $(PLANE_SYNTH): $(call stamp,synth-$(PLANE))
 	mkdir -p $(@D)
 	printf '%s\n' $(PLANE_RTL) > $(@D)/files.f
@@ -82,7 +88,7 @@ $(PLANE_SYNTH): $(call stamp,synth-$(PLANE))
 	grep -E 'FLOW-040|Warning' $(@D)/synth.log || true
 
 $(call stamp,synth-$(TOP)): $(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOOLS_FILES)
-$(call stamp,synth-$(TOP)): STAGE_SETTINGS = $(SYNTH_VERSION) $(TOP_SYNTH_ARGS) $(SYNTH_ARGS)
+$(call stamp,synth-$(TOP)): STAGE_SETTINGS = $(SYNTH_VERSION) $(TOP_SYNTH_ARGS) $(SYNTH_ARGS) $(CLK_CORE_PERIOD)
 $(TOP_SYNTH): $(call stamp,synth-$(TOP))
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_RTL) > $(@D)/files.f
@@ -154,7 +160,7 @@ REJECT_PLANE_SYNTH := $(REJECT_PLANE_SYNTH_DIR)/$(PLANE).v
 
 $(call stamp,synth-$(PLANE)-reject): $(call stamp,reject-src) $(REJECT_SRC)/applied designs/$(PLANE)_reject.json \
   $(PLANE_SDC) $(PLANE_MACRO_LIBS) $(TOOLS_FILES)
-$(call stamp,synth-$(PLANE)-reject): STAGE_SETTINGS = $(SYNTH_VERSION) $(PLANE_SYNTH_ARGS) $(SYNTH_ARGS)
+$(call stamp,synth-$(PLANE)-reject): STAGE_SETTINGS = $(SYNTH_VERSION) $(PLANE_SYNTH_ARGS) $(SYNTH_ARGS) $(CLK_CORE_PERIOD)
 $(REJECT_PLANE_SYNTH): $(call stamp,synth-$(PLANE)-reject)
 	mkdir -p $(@D)
 	printf '%s\n' $(call design_files,designs/$(PLANE)_reject.json) > $(@D)/files.f

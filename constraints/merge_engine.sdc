@@ -12,9 +12,20 @@ if {$mode ni {func shift}} {
 
 # CLOCKS
 # clk_isp is asynchronous to clk_core. No clock group is set, so that every path between the
-# two is either bounded below or shows up as a timing failure.
+# two is either bounded below or shows up as a timing failure. The speed grade gives the
+# functional period of clk_core: 943 ps at 1.06 GHz, 892 ps at 1.12 GHz.
+if {[info exists ::CLK_CORE_PERIOD]} {
+  set grade_period $::CLK_CORE_PERIOD
+} elseif {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set grade_period $::env(CLK_CORE_PERIOD)
+} else {
+  error "merge_engine.sdc: CLK_CORE_PERIOD is not set"
+}
+if {$grade_period ni {943 892}} {
+  error "merge_engine.sdc: no speed grade has a period of $grade_period ps"
+}
 if {$mode eq "func"} {
-  create_clock -name clk_core -period 943 [get_ports clk_core]
+  create_clock -name clk_core -period $grade_period [get_ports clk_core]
   create_clock -name clk_isp -period 1250 [get_ports clk_isp]
 } else {
   create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -103,32 +114,33 @@ if {$mode eq "func"} {
 # Both resets are asynchronous pins. They reach only the reset synchronizers, whose clear and
 # set pins need a bounded delay for recovery but no hold check against either clock.
 set reset_inputs [get_ports {rst_core_n rst_isp_n}]
-set_max_delay 900 -ignore_clock_latency -from $reset_inputs
+set_max_delay 850 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # EGRESS FIFO CROSSINGS
 # Gray pointers pass to the other clock through two-flop synchronizers. Their delay is bounded
-# below one period of either clock so that the synchronizer sees at most one changing bit.
+# below one period of either clock at either grade so that the synchronizer sees at most one
+# changing bit.
 set fifo u_egress_fifo
 set wr_gray_sync [get_pins $fifo.u_wr_gray_sync.stage1*/D]
 set rd_gray_sync [get_pins $fifo.u_rd_gray_sync.stage1*/D]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to $wr_gray_sync
+set_max_delay 850 -ignore_clock_latency -from [get_clocks clk_core] -to $wr_gray_sync
 set_false_path -hold -from [get_clocks clk_core] -to $wr_gray_sync
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_isp] -to $rd_gray_sync
+set_max_delay 850 -ignore_clock_latency -from [get_clocks clk_isp] -to $rd_gray_sync
 set_false_path -hold -from [get_clocks clk_isp] -to $rd_gray_sync
 
 # Each domain's synchronized reset reaches the other side's pointer logic through a two-flop
 # synchronizer, with the same bound.
 set wr_reset_sync [get_pins $fifo.u_wr_reset_sync.stage1*/D]
 set rd_reset_sync [get_pins $fifo.u_rd_reset_sync.stage1*/D]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to $wr_reset_sync
+set_max_delay 850 -ignore_clock_latency -from [get_clocks clk_core] -to $wr_reset_sync
 set_false_path -hold -from [get_clocks clk_core] -to $wr_reset_sync
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_isp] -to $rd_reset_sync
+set_max_delay 850 -ignore_clock_latency -from [get_clocks clk_isp] -to $rd_reset_sync
 set_false_path -hold -from [get_clocks clk_isp] -to $rd_reset_sync
 
 # The FIFO words are written on clk_core and read on clk_isp only after the synchronized write
 # pointer has passed them, so each word is stable for two clk_isp cycles before it is read.
 # The bound covers the read multiplexer into the output registers and the block framing.
 set fifo_words [get_cells $fifo.g_entry*.value*]
-set_max_delay 900 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_isp]
+set_max_delay 850 -ignore_clock_latency -from $fifo_words -to [get_clocks clk_isp]
 set_false_path -hold -from $fifo_words -to [get_clocks clk_isp]

@@ -11,8 +11,20 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCK
+# The speed grade gives the functional period of clk_core: 943 ps at 1.06 GHz, 892 ps at
+# 1.12 GHz. The layout is built at the faster grade.
+if {[info exists ::CLK_CORE_PERIOD]} {
+  set grade_period $::CLK_CORE_PERIOD
+} elseif {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set grade_period $::env(CLK_CORE_PERIOD)
+} else {
+  error "merge_plane.sdc: CLK_CORE_PERIOD is not set"
+}
+if {$grade_period ni {943 892}} {
+  error "merge_plane.sdc: no speed grade has a period of $grade_period ps"
+}
 if {$mode eq "func"} {
-  set period 943
+  set period $grade_period
 } else {
   set period 10000
 }

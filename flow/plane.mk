@@ -43,7 +43,7 @@ PLANE_MACROS := fakeram7_256x32 fakeram_256x64
 PLANE_MACRO_LEFS := $(foreach macro,$(PLANE_MACROS),$(ASAP7)/lef/$(macro).lef)
 plane_libs = $(call asap7_cell_libs,$(1)) $(foreach macro,$(PLANE_MACROS),$(ASAP7_LIB)/$(macro).lib)
 
-plane_env = PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
+plane_env = CLK_CORE_PERIOD=$(CLK_CORE_PERIOD) PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
   CELL_LEFS="$(ASAP7_CELL_LEFS)" MACRO_LEFS="$(PLANE_MACRO_LEFS)" \
   LIB_FILES="$(strip $(call plane_libs,SS))" SDC=$(PLANE_SDC) \
   CORE_UTILIZATION=$(PLANE_UTILIZATION) CORE_ASPECT=$(PLANE_ASPECT) \

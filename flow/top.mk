@@ -48,7 +48,7 @@ TOP_MACRO_LEFS := $(ASAP7)/lef/fakeram7_256x256.lef $(PLANE_DIR)/views/merge_pla
 top_libs = $(call asap7_cell_libs,$(1)) $(ASAP7_LIB)/fakeram7_256x256.lib $(PLANE_DIR)/views/merge_plane_$(2).lib
 TOP_LIBS := $(call top_libs,SS,ss)
 
-top_env = PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
+top_env = CLK_CORE_PERIOD=$(CLK_CORE_PERIOD) PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
   CELL_LEFS="$(ASAP7_CELL_LEFS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
   LIB_FILES="$(strip $(TOP_LIBS))" SDC=$(TOP_SDC) \
   PLANE_CHANNEL=$(TOP_CHANNEL) INGRESS_WIDTH=$(TOP_INGRESS) ARRAY_GAP=$(TOP_ARRAY_GAP) \

@@ -10,10 +10,12 @@ gds = "build/merge_engine/layout/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/merge_engine.sdc"]
+vars = { CLK_CORE_PERIOD = "943" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/merge_engine.sdc"]
+vars = { CLK_CORE_PERIOD = "943" }
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The chains end at the ports in every mode, so they keep the budgets of their clock's interface.

@@ -10,10 +10,12 @@ gds = "build/merge_plane/layout/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/merge_plane.sdc"]
+vars = { CLK_CORE_PERIOD = "943" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/merge_plane.sdc"]
+vars = { CLK_CORE_PERIOD = "943" }
 
 # PORT BUDGETS
 # Registered on both sides of the boundary: the outside is the top's register and wire.

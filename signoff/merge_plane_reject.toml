@@ -30,10 +30,12 @@ max = 309
 [[mode]]
 name = "func"
 sdc = ["constraints/merge_plane.sdc"]
+vars = { CLK_CORE_PERIOD = "943" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/merge_plane.sdc"]
+vars = { CLK_CORE_PERIOD = "943" }
 
 # PORT BUDGETS
 # Registered on both sides of the boundary: the outside is the top's register and wire.
