@@ -82,30 +82,42 @@ check-xprop-final:
 
 # FLAT TIMING
 # The top with each partition's netlist and parasitics, in both modes at the slow and fast
-# corners. Sign-off's own extraction of each level is read in the final check. The placed
-# check estimates wires from the placed databases, with ideal clocks.
+# corners and at both speed grades. The final check reads each level's netlist and extraction
+# as the sign-off command left them, and is judged in sign-off's timer. The layout tool times
+# the same inputs beside it as the flow's estimate, and check-flat-estimate runs that alone.
+# The placed check estimates wires from the placed databases, with ideal clocks, in the layout
+# tool.
+STA = sta -no_init -no_splash -exit
+FLAT_GRADES = 943 892
+FLAT_JOBS = 2
+FLAT_THREADS = 4
 FLAT_SRAM_LIBS = $(foreach macro,fakeram7_256x32 fakeram_256x64 fakeram7_256x256,$(ASAP7_LIB)/$(macro).lib)
 flat_corners = --corner "SS=$(strip $(call asap7_cell_libs,SS) $(FLAT_SRAM_LIBS))" \
   --corner "FF=$(strip $(call asap7_cell_libs,FF) $(FLAT_SRAM_LIBS))"
-flat_common = $(check_tools) python3 flow/checks/flat_timing.py --top-module $(TOP) --partition-module $(PLANE) \
-  --sdc $(TOP_SDC) --mode func --mode shift $(flat_corners)
+flat_common = $(check_tools) STA="$(STA)" python3 flow/checks/flat_timing.py --top-module $(TOP) \
+  --partition-module $(PLANE) --sdc $(TOP_SDC) --mode func --mode shift $(flat_corners) \
+  $(foreach grade,$(FLAT_GRADES),--grade $(grade)) --jobs $(FLAT_JOBS) --threads $(FLAT_THREADS)
 
 # Each level's netlist and parasitics as the sign-off command extracted them; {corner} is SS or FF
 FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF_OUT)/layout/final.v
 FLAT_PLANE_NETLIST ?= $(PLANE_SIGNOFF_OUT)/layout/final.v
 FLAT_TOP_SPEF ?= $(TOP_SIGNOFF_OUT)/parasitics/{corner}.spef
 FLAT_PLANE_SPEF ?= $(PLANE_SIGNOFF_OUT)/parasitics/{corner}.spef
+flat_final = --stage final --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PLANE_NETLIST) \
+  --top-spef "$(FLAT_TOP_SPEF)" --partition-spef "$(FLAT_PLANE_SPEF)"
 
-.PHONY: check-flat check-flat-placed
+.PHONY: check-flat check-flat-estimate check-flat-placed
 check-flat:
-	@echo "flat timing of $(TOP) with $(PLANE), final netlists and extracted parasitics"
-	@$(flat_common) --stage final --out $(CHECKS_DIR)/flat/final \
-	  --top-netlist $(FLAT_TOP_NETLIST) --partition-netlist $(FLAT_PLANE_NETLIST) \
-	  --top-spef "$(FLAT_TOP_SPEF)" --partition-spef "$(FLAT_PLANE_SPEF)"
+	@echo "flat timing of $(TOP) with $(PLANE), final netlists and extracted parasitics, sign-off's timer"
+	@$(flat_common) $(flat_final) --timer sta --estimate-timer layout --out $(CHECKS_DIR)/flat/final
+
+check-flat-estimate:
+	@echo "flat timing of $(TOP) with $(PLANE), final netlists and extracted parasitics, layout tool's timer"
+	@$(flat_common) $(flat_final) --timer layout --out $(CHECKS_DIR)/flat/estimate
 
 check-flat-placed:
 	@echo "flat timing of $(TOP) with $(PLANE), placed databases and estimated wires"
-	@$(flat_common) --stage placed --out $(CHECKS_DIR)/flat/placed --platform $(ASAP7) \
+	@$(flat_common) --stage placed --timer layout --out $(CHECKS_DIR)/flat/placed --platform $(ASAP7) \
 	  --top-netlist $(TOP_LAYOUT)/5_place.v --partition-netlist $(PLANE_LAYOUT)/5_place.v \
 	  --top-db $(TOP_LAYOUT)/5_place.odb --partition-db $(PLANE_LAYOUT)/5_place.odb \
 	  --top-db-libs "$(strip $(call asap7_cell_libs,SS) $(ASAP7_LIB)/fakeram7_256x256.lib $(PLANE_LAYOUT)/views/$(PLANE)_ss.lib)" \

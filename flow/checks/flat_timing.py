@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import concurrent.futures
+import gzip
 import json
 import os
 import re
@@ -8,21 +10,35 @@ import shlex
 import shutil
 import subprocess
 import sys
+import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import simulation
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
+# Sign-off's timer keeps the module hierarchy when it links. The layout tool needs -hier.
+TIMERS = {
+    "sta": {"variable": "STA", "link": "", "title": "sign-off's timer (sta)"},
+    "layout": {"variable": "LAYOUT_TOOL", "link": "-hier", "title": "layout tool's timer"},
+}
 
-def layout_tool(script, environment, log):
-    # The layout tool's command comes from the tool layer through make.
-    command = shlex.split(os.environ.get("LAYOUT_TOOL", ""))
+
+def run_tool(timer, script, environment, log):
+    # The timers' commands come from make: STA here, LAYOUT_TOOL from the tool layer.
+    command = shlex.split(os.environ.get(TIMERS[timer]["variable"], ""))
     if not command:
-        raise SystemExit("LAYOUT_TOOL must be set by the tool layer")
-    with open(log, "w") as out:
-        code = subprocess.call(command + [script], stdout=out, stderr=subprocess.STDOUT,
-                               env=dict(os.environ, **environment))
+        with open(log, "w") as out:
+            out.write("%s is not set\n" % TIMERS[timer]["variable"])
+        return 1, ""
+    try:
+        with open(log, "w") as out:
+            code = subprocess.call(command + [script], stdout=out, stderr=subprocess.STDOUT,
+                                   env=dict(os.environ, **environment))
+    except OSError as error:
+        with open(log, "a") as out:
+            out.write("cannot start %s: %s\n" % (command[0], error))
+        return 1, ""
     with open(log) as handle:
         return code, handle.read()
 
@@ -50,9 +66,82 @@ def boundary_paths(path, instances):
     return sorted(rows)
 
 
+def unconstrained(path):
+    # Endpoints without a check and registers without a clock, from check_setup
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError:
+        return None
+    return sum(int(count) for count in re.findall(r"There (?:are|is) (\d+) ", text))
+
+
+# LIBERTY
+def ungated_liberty(paths, folder):
+    # ASAP7's integrated clock gates condition their GCLK arcs on ENA and SE. With scan_en held
+    # at 1 the timer then passes no clock edge through them, and the registers behind a gate go
+    # untimed in shift mode. Libraries that hold such a cell are copied with those
+    # conditions taken out. The other libraries are read as they are.
+    os.makedirs(folder, exist_ok=True)
+    result = []
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            lines = handle.readlines()
+        if not any("clock_gate_out_pin" in line for line in lines):
+            result.append(path)
+            continue
+        kept = []
+        gated_pin = False
+        depth = pin_depth = 0
+        for line in lines:
+            if re.match(r"\s*pin\s*\(", line):
+                pin_depth = depth
+                gated_pin = False
+            if re.match(r"\s*clock_gate_out_pin\s*:\s*true", line):
+                gated_pin = True
+            if not (gated_pin and re.match(r"\s*when\s*:", line)):
+                kept.append(line)
+            depth += line.count("{") - line.count("}")
+            if gated_pin and depth <= pin_depth:
+                gated_pin = False
+        copy = os.path.join(folder, re.sub(r"\.gz$", "", os.path.basename(path)))
+        with open(copy, "w") as out:
+            out.writelines(kept)
+        result.append(copy)
+    return result
+
+
+# SESSIONS
+def session_rows(text, session, grades):
+    # One row a grade from a session's log, or None for a figure that the log does not hold
+    rows = []
+    for period in grades:
+        found = re.search(r"^grade %s$(.*?)^grade %s done$" % (period, period), text, re.M | re.S)
+        part = found.group(1) if found else ""
+        reports = os.path.join(session["dir"], str(period))
+        rows.append({
+            "timer": session["timer"], "grade": period, "mode": session["mode"],
+            "corner": session["corner"],
+            "setup_wns": figure(part, r"worst slack max"), "setup_tns": figure(part, r"tns max"),
+            "hold_wns": figure(part, r"worst slack min"), "hold_tns": figure(part, r"tns min"),
+            "unconstrained": unconstrained(os.path.join(reports, "check_setup.txt")) if found else None,
+            "reports": reports,
+        })
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Timing of the top and its partitions as one flat design")
     parser.add_argument("--stage", choices=("final", "placed"), required=True)
+    parser.add_argument("--timer", choices=sorted(TIMERS), required=True,
+                        help="the timer whose figures pass or fail the check")
+    parser.add_argument("--estimate-timer", choices=sorted(TIMERS),
+                        help="a second timer whose figures are shown beside, and not judged")
+    parser.add_argument("--grade", type=int, action="append", required=True,
+                        help="period of clk_core in ps, which the constraints read as CLK_CORE_PERIOD")
+    parser.add_argument("--fresh-grades", action="store_true",
+                        help="load the design again for every grade, in place of one load a mode and corner")
     parser.add_argument("--top-module", required=True)
     parser.add_argument("--partition-module", required=True)
     parser.add_argument("--top-netlist", required=True)
@@ -70,10 +159,15 @@ def main():
     parser.add_argument("--corner", action="append", required=True, help="NAME=LIBERTY FILES")
     parser.add_argument("--typical-only", default="*/fakeram*", help="Liberty cells with a typical view only")
     parser.add_argument("--paths", type=int, default=10)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=2, help="timing sessions run side by side")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    started = time.time()
 
-    os.makedirs(arguments.out, exist_ok=True)
+    if os.path.isdir(arguments.out):
+        shutil.rmtree(arguments.out)
+    os.makedirs(arguments.out)
     inputs = [arguments.top_netlist, arguments.partition_netlist, arguments.sdc]
     corners = [entry.split("=", 1) for entry in arguments.corner]
     if arguments.stage == "final":
@@ -81,6 +175,7 @@ def main():
         inputs += [arguments.partition_spef.format(corner=name) for name, _ in corners]
     else:
         inputs += [arguments.top_db, arguments.partition_db, arguments.partition_sdc]
+    inputs += [path for _, libs in corners for path in libs.split()]
     if not simulation.require(inputs):
         simulation.finish("FLAT TIMING", False)
 
@@ -101,6 +196,9 @@ def main():
     if not instances:
         simulation.finish("FLAT TIMING", False)
 
+    libraries = {name: ungated_liberty(libs.split(), os.path.join(arguments.out, "liberty", name))
+                 for name, libs in corners}
+
     # PARASITICS
     # Placed databases get the placement's wire estimate, one for every corner, so their
     # figures are estimates. Final data uses each level's extraction of each corner.
@@ -110,12 +208,13 @@ def main():
                 ("top", arguments.top_db, arguments.top_db_libs, arguments.sdc),
                 ("partition", arguments.partition_db, arguments.partition_db_libs, arguments.partition_sdc)):
             path = os.path.join(arguments.out, "%s_estimate.spef" % level)
-            code, _ = layout_tool(os.path.join(HERE, "estimate_parasitics.tcl"), {
+            log = os.path.join(arguments.out, "%s_estimate.log" % level)
+            code, _ = run_tool("layout", os.path.join(HERE, "estimate_parasitics.tcl"), {
                 "INPUT_DB": database, "LIB_FILES": libs, "SDC": sdc, "SIGNOFF_MODE": "func",
-                "PLATFORM_DIR": arguments.platform, "OUTPUT_SPEF": path},
-                os.path.join(arguments.out, "%s_estimate.log" % level))
+                "CLK_CORE_PERIOD": str(arguments.grade[0]),
+                "PLATFORM_DIR": arguments.platform, "OUTPUT_SPEF": path}, log)
             if code != 0 or not os.path.isfile(path):
-                print("FAIL  wire estimate of the %s, see %s" % (level, os.path.join(arguments.out, "%s_estimate.log" % level)))
+                print("FAIL  wire estimate of the %s, see %s" % (level, log))
                 simulation.finish("FLAT TIMING", False)
             for name, _ in corners:
                 spef[(level, name)] = path
@@ -125,70 +224,150 @@ def main():
             spef[("partition", name)] = arguments.partition_spef.format(corner=name)
 
     # ONE SESSION A MODE AND CORNER
+    # A session loads the design once and times every grade in turn, unless --fresh-grades
+    # asks for a session a grade.
+    timers = [arguments.timer] + ([arguments.estimate_timer] if arguments.estimate_timer else [])
+    grade_sets = [[period] for period in arguments.grade] if arguments.fresh_grades else [arguments.grade]
+    sessions = []
+    for timer in timers:
+        for mode in arguments.mode:
+            for name, _ in corners:
+                for grades in grade_sets:
+                    folder = os.path.join(arguments.out, timer, mode, name)
+                    if arguments.fresh_grades:
+                        folder = os.path.join(folder, "fresh-%d" % grades[0])
+                    os.makedirs(folder, exist_ok=True)
+                    sessions.append({"timer": timer, "mode": mode, "corner": name, "grades": grades,
+                                     "dir": folder, "log": os.path.join(folder, "timing.log")})
+
+    def run_session(session):
+        begun = time.time()
+        code, text = run_tool(session["timer"], os.path.join(HERE, "flat_timing.tcl"), {
+            "THREADS": str(arguments.threads), "LINK_OPTIONS": TIMERS[session["timer"]]["link"],
+            "LIB_FILES": " ".join(libraries[session["corner"]]), "TOP_MODULE": arguments.top_module,
+            "TOP_NETLIST": arguments.top_netlist, "PARTITION_NETLIST": arguments.partition_netlist,
+            "PARTITION_INSTANCES": " ".join(instances),
+            "TOP_SPEF": spef[("top", session["corner"])], "PARTITION_SPEF": spef[("partition", session["corner"])],
+            "SDC": arguments.sdc, "MODE": session["mode"], "GRADES": " ".join(map(str, session["grades"])),
+            "PROPAGATED": "1" if arguments.stage == "final" else "0",
+            "TYPICAL_ONLY_CELLS": arguments.typical_only, "SESSION_DIR": session["dir"],
+            "PATH_COUNT": str(arguments.paths)}, session["log"])
+        session["seconds"] = time.time() - begun
+        return code, text
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        outcomes = list(pool.map(run_session, sessions))
+
+    # READING THE LOGS
+    # A session that did not finish, a figure missing from its log, a warning on the parasitics,
+    # an unconstrained endpoint or an extracted net with loads and no parasitics fails the
+    # judged timer. The estimate's problems are reported and leave the verdict alone.
     results = []
     failed = False
-    for mode in arguments.mode:
-        for name, libs in corners:
-            reports = os.path.join(arguments.out, mode, name)
-            os.makedirs(reports, exist_ok=True)
-            log = os.path.join(reports, "timing.log")
-            code, text = layout_tool(os.path.join(HERE, "flat_timing.tcl"), {
-                "LIB_FILES": libs, "TOP_MODULE": arguments.top_module,
-                "TOP_NETLIST": arguments.top_netlist, "PARTITION_NETLIST": arguments.partition_netlist,
-                "PARTITION_INSTANCES": " ".join(instances),
-                "TOP_SPEF": spef[("top", name)], "PARTITION_SPEF": spef[("partition", name)],
-                "SDC": arguments.sdc, "MODE": mode, "PROPAGATED": "1" if arguments.stage == "final" else "0",
-                "TYPICAL_ONLY_CELLS": arguments.typical_only, "REPORT_DIR": reports,
-                "PATH_COUNT": str(arguments.paths)}, log)
-            row = {
-                "mode": mode, "corner": name,
-                "setup_wns": figure(text, r"worst slack max"), "setup_tns": figure(text, r"tns max"),
-                "hold_wns": figure(text, r"worst slack min"), "hold_tns": figure(text, r"tns min"),
-                "boundary_setup": boundary_paths(os.path.join(reports, "boundary_setup.json"), instances),
-                "boundary_hold": boundary_paths(os.path.join(reports, "boundary_hold.json"), instances),
-            }
-            found = re.search(r"(\d+) nets have no parasitics", text)
-            row["unannotated"] = int(found.group(1)) if found else 0
-            ran = code == 0 and None not in (row["setup_wns"], row["hold_wns"])
-            if not ran:
-                print("FAIL  %s %s: the timing session did not finish, see %s" % (mode, name, log))
-                failed = True
-                continue
-
-            # Extracted parasitics must fit the netlists they are read onto.
-            spef_warnings = [line for line in text.splitlines() if "WARNING" in line and "spef" in line.lower()]
-            if spef_warnings:
-                print("FAIL  %s %s: %d warnings on the parasitics, such as %s" % (
-                    mode, name, len(spef_warnings), spef_warnings[0]))
-                failed = True
+    for session, (code, text) in zip(sessions, outcomes):
+        judged = session["timer"] == arguments.timer
+        label = "FAIL " if judged else "note "
+        where = "%s %s %s" % (session["timer"], session["mode"], session["corner"])
+        problems = []
+        if code != 0 or "session complete" not in text:
+            problems.append("the timing session did not finish (exit %d), see %s" % (code, session["log"]))
+        spef_warnings = [line for line in text.splitlines()
+                         if re.search(r"warning", line, re.I) and "spef" in line.lower()]
+        if spef_warnings:
+            problems.append("%d warnings on the parasitics, such as %s" % (len(spef_warnings), spef_warnings[0]))
+        # The placement's wire estimate leaves out the ideal clock nets and tie cells' nets, so
+        # there the count is only shown.
+        loaded = figure(text, r"unannotated loaded drivers")
+        unannotated_list = os.path.join(session["dir"], "unannotated_loads.txt")
+        if loaded is None:
+            problems.append("no count of unannotated nets in %s" % session["log"])
+        elif loaded > 0 and arguments.stage == "placed":
+            print("note  %s: %d driven nets with loads have no estimated wire, see %s" % (
+                where, loaded, unannotated_list))
+        elif loaded > 0:
+            problems.append("%d driven nets with loads have no parasitics, see %s" % (loaded, unannotated_list))
+        for row in session_rows(text, session, session["grades"]):
+            row["unannotated_loaded"] = loaded
+            row["seconds"] = round(session["seconds"], 1)
+            missing = [key for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unconstrained")
+                       if row[key] is None]
+            if missing:
+                problems.append("grade %d: no %s in the reports" % (row["grade"], ", ".join(missing)))
+            elif row["unconstrained"]:
+                problems.append("grade %d: %d unconstrained endpoints or unclocked registers, see %s" % (
+                    row["grade"], row["unconstrained"], os.path.join(row["reports"], "check_setup.txt")))
             results.append(row)
-
-    # SUMMARY
-    print("%-6s %-6s %12s %12s %12s %12s  %s" % ("mode", "corner", "setup WNS", "setup TNS",
-                                                  "hold WNS", "hold TNS", "(ps)"))
-    for row in results:
-        print("%-6s %-6s %12.1f %12.1f %12.1f %12.1f  %d nets without parasitics" % (
-            row["mode"], row["corner"], row["setup_wns"], row["setup_tns"] or 0.0,
-            row["hold_wns"], row["hold_tns"] or 0.0, row["unannotated"]))
-        if row["setup_wns"] < 0 or row["hold_wns"] < 0:
+        for problem in problems:
+            print("%s %s: %s" % (label, where, problem))
+        if judged and problems:
             failed = True
 
+    # SUMMARY
+    # Every figure of the judged timer counts, setup and hold at both corners.
+    def value(row, key):
+        return "%+.1f" % row[key] if row and row.get(key) is not None else "n/a"
+
+    def find(timer, grade, mode, corner):
+        for row in results:
+            if (row["timer"], row["grade"], row["mode"], row["corner"]) == (timer, grade, mode, corner):
+                return row
+        return None
+
+    estimate = arguments.estimate_timer
+    print()
+    print("figures in ps; %s judged%s" % (TIMERS[arguments.timer]["title"],
+          ", %s shown as the flow's estimate" % TIMERS[estimate]["title"] if estimate else ""))
+    heading = ["grade", "mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS"]
+    if estimate:
+        heading += ["est. setup", "est. hold"]
+    print(("%-6s %-6s %-6s" + " %10s" * (len(heading) - 3)) % tuple(heading))
+    for period in arguments.grade:
+        for mode in arguments.mode:
+            for name, _ in corners:
+                row = find(arguments.timer, period, mode, name)
+                cells = [value(row, key) for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")]
+                if estimate:
+                    other = find(estimate, period, mode, name)
+                    cells += [value(other, "setup_wns"), value(other, "hold_wns")]
+                print(("%-6s %-6s %-6s" + " %10s" * len(cells)) % tuple([str(period), mode, name] + cells))
+                if row is None:
+                    failed = True
+                    continue
+                for side in ("setup", "hold"):
+                    slack = row["%s_wns" % side]
+                    if slack is not None and slack < 0:
+                        print("FAIL  %d %s %s: %s slack %.2f ps" % (period, mode, name, side, slack))
+                        failed = True
+
+    print("worst paths across the partition boundary:")
     for row in results:
+        if row["timer"] != arguments.timer:
+            continue
         for side in ("setup", "hold"):
-            paths = row["boundary_%s" % side]
-            if paths is None:
-                print("FAIL  %s %s: no %s report across the boundary" % (row["mode"], row["corner"], side))
+            paths = boundary_paths(os.path.join(row["reports"], "boundary_%s.json" % side), instances)
+            if not paths:
+                print("FAIL  %d %s %s: no %s path in the report across the boundary" % (
+                    row["grade"], row["mode"], row["corner"], side))
                 failed = True
                 continue
-            print("worst %s paths across the partition boundary, %s %s:" % (side, row["mode"], row["corner"]))
-            for slack, start, end, start_level, end_level in paths[:3]:
-                print("  %9.1f ps  %s -> %s  (%s to %s)" % (slack, start, end, start_level, end_level))
+            slack, start, end, start_level, end_level = paths[0]
+            print("  %-5s %d %-5s %s %+9.1f ps  %s -> %s (%s to %s)" % (
+                side, row["grade"], row["mode"], row["corner"], slack, start, end, start_level, end_level))
 
+    for row in results:
+        row.pop("reports")
+    expected = len(arguments.grade) * len(arguments.mode) * len(corners)
+    judged_rows = [row for row in results if row["timer"] == arguments.timer]
     with open(os.path.join(arguments.out, "summary.json"), "w") as out:
-        json.dump({"stage": arguments.stage, "results": results}, out, indent=1)
+        json.dump({"stage": arguments.stage, "timer": arguments.timer, "estimate_timer": estimate,
+                   "grades": arguments.grade, "fresh_grades": arguments.fresh_grades,
+                   "seconds": round(time.time() - started, 1), "results": results}, out, indent=1)
+    print("sessions: %s" % ", ".join("%s %s %s %.0f s" % (session["timer"], session["mode"], session["corner"],
+                                                          session["seconds"]) for session in sessions))
+    print("took %.0f s" % (time.time() - started))
     if arguments.stage == "placed":
         print("note: placed databases, ideal clocks and estimated wires; the figures are estimates")
-    simulation.finish("FLAT TIMING", not failed and len(results) == len(arguments.mode) * len(corners))
+    simulation.finish("FLAT TIMING", not failed and len(judged_rows) == expected)
 
 
 if __name__ == "__main__":
