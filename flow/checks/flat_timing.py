@@ -275,8 +275,8 @@ def main():
                          if re.search(r"warning", line, re.I) and "spef" in line.lower()]
         if spef_warnings:
             problems.append("%d warnings on the parasitics, such as %s" % (len(spef_warnings), spef_warnings[0]))
-        # The placement's wire estimate leaves out the ideal clock nets and tie cells' nets, so
-        # there the count is only shown.
+        # The placement's wire estimate leaves the ideal clock nets and some others without a
+        # wire, so there the count is only shown.
         loaded = figure(text, r"unannotated loaded drivers")
         unannotated_list = os.path.join(session["dir"], "unannotated_loads.txt")
         if loaded is None:
