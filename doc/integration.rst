@@ -266,3 +266,31 @@ are named by three variables:
 
 Until the reject partition and the top's GDS exist, ``make handoff`` stops and names the
 first missing file. ``make handoff-base`` is not affected.
+
+
+Flat timing
+-----------
+
+The block is also timed as one flat design, with the four partitions' netlists and parasitics
+in place of their models. ``make check-flat`` does this in sign-off's timer (OpenSTA's
+``sta``) on each level's final netlist and the SPEF that the sign-off command extracted, read
+as in Parasitics above. It times ``func`` and ``shift`` at SS and FF at both speed grades, with
+``CLK_CORE_PERIOD`` at 943 and 892 ps, and fails on negative setup or hold slack in any of
+them. Each figure is printed with its grade, mode and corner and kept in
+``build/checks/flat/final/summary.json``. ``make check-reject`` runs the same check on the
+reject revision.
+
+- One session loads the design for each mode and corner, and reads the constraints once for
+  each grade. On the release 1.0 layouts this gave the same figures and worst paths as a fresh
+  load for every grade (``runs/top_13_flat_timing_signoff_timer.rst``).
+- The ASAP7 clock gates condition their ``GCLK`` arcs on ``ENA`` and ``SE``. With ``scan_en``
+  held at 1 the timer passes no clock edge through a gate, so in ``shift`` about 45,000
+  endpoints behind the gates go untimed. The check therefore reads copies of the sequential
+  Liberty with those conditions taken out, and the same is needed wherever ``shift`` is timed
+  in OpenSTA.
+- The check fails when a session does not finish, a report or figure is missing, the SPEF
+  reader warns, a net with loads has no parasitics, or an endpoint is unconstrained.
+- The layout tool times the same inputs beside it as the flow's estimate. Its figures are
+  printed next to sign-off's timer's and do not count. It reads some AND-OR cells about 10 ps
+  slower (``runs/top_09_flat_timing_gap.rst``). ``make check-flat-estimate`` runs it alone,
+  and ``make check-flat-placed`` times the placed databases with estimated wires in it.

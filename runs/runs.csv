@@ -30,3 +30,4 @@ release_01,merge_plane,b7ec72b,whole sign-off from a clean checkout (PASS; --rel
 release_01,merge_engine,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.0,0,+8.8,0,0,4498,28184,release_01_clean_checkout.rst
 release_01,merge_plane_reject,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.4,0,+8.6,0,0,4759,30952,release_01_clean_checkout.rst
 release_01,merge_engine_reject,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.0,0,+8.8,0,0,4498,28184,release_01_clean_checkout.rst
+top_13,merge_engine,8bf0687,flat timing in sign-off's timer on the 1.0 layouts at both grades (FAIL at 0.892 ns),+35.0 (0.943 ns); -16.0 (0.892 ns),0; -1983.3,+8.6,,,,,top_13_flat_timing_signoff_timer.rst
