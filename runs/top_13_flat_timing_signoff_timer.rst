@@ -123,7 +123,8 @@ The check now reads copies of the sequential Liberty, written into its output fo
 ``when`` conditions taken out of the gates' ``GCLK`` pins. With them ``sta`` reports no
 unconstrained endpoint in either mode, and ``func`` at SS reads +35.03 ps of setup and
 +25.83 ps of hold as with the kit's files. An unconstrained endpoint now fails the check. The
-layout tool's two are printed as notes and do not count.
+layout tool lists the two unused inputs as unconstrained endpoints, and since an input is never
+an endpoint, the check leaves the top's inputs out of that count (commit after 8bf0687).
 
 Both grades in one session
 --------------------------

@@ -66,14 +66,35 @@ def boundary_paths(path, instances):
     return sorted(rows)
 
 
-def unconstrained(path):
-    # Endpoints without a check and registers without a clock, from check_setup
+def input_ports(path, module):
+    # Bit names of a netlist module's inputs
+    with open(path) as handle:
+        text = simulation.strip_comments(handle.read())
+    found = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule\b" % re.escape(module), text, re.S)
+    names = set()
+    for declaration in re.finditer(r"\binput\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);",
+                                   found.group(1) if found else ""):
+        for name in declaration.group(3).split(","):
+            name = simulation.plain_name(name)
+            if declaration.group(1) is None:
+                names.add(name)
+                continue
+            high, low = sorted((int(declaration.group(1)), int(declaration.group(2))), reverse=True)
+            names.update("%s[%d]" % (name, bit) for bit in range(low, high + 1))
+    return names
+
+
+def unconstrained(path, inputs):
+    # Endpoints without a check and registers without a clock, from check_setup. The layout
+    # tool also lists inputs that drive nothing, which are no endpoint and are left out.
     try:
         with open(path) as handle:
-            text = handle.read()
+            lines = handle.read().splitlines()
     except OSError:
         return None
-    return sum(int(count) for count in re.findall(r"There (?:are|is) (\d+) ", text))
+    counted = sum(int(count) for line in lines for count in re.findall(r"There (?:are|is) (\d+) ", line))
+    listed = [line.strip() for line in lines if line.startswith(" ")]
+    return counted - len([name for name in listed if name in inputs])
 
 
 # LIBERTY
@@ -113,7 +134,7 @@ def ungated_liberty(paths, folder):
 
 
 # SESSIONS
-def session_rows(text, session, grades):
+def session_rows(text, session, grades, inputs):
     # One row a grade from a session's log, or None for a figure that the log does not hold
     rows = []
     for period in grades:
@@ -125,7 +146,7 @@ def session_rows(text, session, grades):
             "corner": session["corner"],
             "setup_wns": figure(part, r"worst slack max"), "setup_tns": figure(part, r"tns max"),
             "hold_wns": figure(part, r"worst slack min"), "hold_tns": figure(part, r"tns min"),
-            "unconstrained": unconstrained(os.path.join(reports, "check_setup.txt")) if found else None,
+            "unconstrained": unconstrained(os.path.join(reports, "check_setup.txt"), inputs) if found else None,
             "reports": reports,
         })
     return rows
@@ -264,6 +285,7 @@ def main():
     # judged timer. The estimate's problems are reported and leave the verdict alone.
     results = []
     failed = False
+    top_inputs = input_ports(arguments.top_netlist, arguments.top_module)
     for session, (code, text) in zip(sessions, outcomes):
         judged = session["timer"] == arguments.timer
         label = "FAIL " if judged else "note "
@@ -286,7 +308,7 @@ def main():
                 where, loaded, unannotated_list))
         elif loaded > 0:
             problems.append("%d driven nets with loads have no parasitics, see %s" % (loaded, unannotated_list))
-        for row in session_rows(text, session, session["grades"]):
+        for row in session_rows(text, session, session["grades"], top_inputs):
             row["unannotated_loaded"] = loaded
             row["seconds"] = round(session["seconds"], 1)
             missing = [key for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unconstrained")
