@@ -124,7 +124,7 @@ The check now reads copies of the sequential Liberty, written into its output fo
 unconstrained endpoint in either mode, and ``func`` at SS reads +35.03 ps of setup and
 +25.83 ps of hold as with the kit's files. An unconstrained endpoint now fails the check. The
 layout tool lists the two unused inputs as unconstrained endpoints, and since an input is never
-an endpoint, the check leaves the top's inputs out of that count (commit after 8bf0687).
+an endpoint, the check leaves the top's inputs out of that count (commit 468f42e).
 
 Both grades in one session
 --------------------------
@@ -159,6 +159,10 @@ Failing runs on bad inputs
      func   SS             20.2          0.0         22.2          0.0  68344 nets without parasitics
      FLAT TIMING PASS
 
+- A timer that is not installed (``STA=no_such_timer``) fails every session of the check::
+
+     FAIL  sta func SS: the timing session did not finish (exit 1), see .../sta/func/SS/timing.log
+
 Before and after
 ----------------
 
@@ -185,14 +189,15 @@ Before and after
      - FAIL
    * - Run time
      - 16 s
-     - 664 s (base), 641 s (reject)
+     - 631 to 664 s (base), 641 s (reject)
 
 Run time
 --------
 
-The ``sta`` sessions took 297 to 338 s each, two side by side (``FLAT_JOBS``) at four threads,
-and the layout tool's took 7 to 9 s. A session a grade took 172 to 206 s. All runs were made on
-the shared machine at a load average of 19 to 52, so the times are upper figures.
+The base run was repeated at commit 468f42e with the same figures in 631 s. The ``sta``
+sessions took 297 to 338 s each, two side by side (``FLAT_JOBS``) at four threads, and the
+layout tool's took 7 to 9 s. A session a grade took 172 to 206 s. All runs were made on
+the shared machine at a load average of 19 to 59, so the times are upper figures.
 
 Not checked
 -----------
