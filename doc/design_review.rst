@@ -156,3 +156,52 @@ Cases of the second reading
        partition bench's pin checks (``stream``, ``reset``) in the partition's sign-off
        configuration. Mutants 13 and 100 are caught; 25 breaks only a partition pin rule
        that the top's mutant run cannot see (``doc/mutants.rst``).
+
+Changes for the 1.12 GHz grade
+------------------------------
+
+Each change to the RTL for the 1.12 GHz grade was read against the specification, before it
+was written, by a reviewer with no part in it, who worked its cases through by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - SRAM clocks gated by their chip enable, for the power that the top's static drop reads
+       at 1.12 GHz (each SRAM's Liberty charges its clock pin on every edge, enabled or not,
+       and the workload leaves the accumulator banks idle 19 to 29% of cycles, the transpose
+       banks 8% and the line buffers 99%). The top's clock tree step took each line buffer's
+       clock pin off the tree and hung it on a free-running leaf, so the new gate would have
+       driven nothing, the saving would not appear and the final netlist would differ from
+       the RTL.
+     - high
+     - The top's clock tree step takes the gate's clock pin off the tree and hangs the gate,
+       not the SRAM, on the chosen leaf, counting the gate's delay in the line buffer's
+       arrival.
+     - The top's whole sign-off run (power, ir, equiv, rtl, timing) with the line buffers
+       gated.
+   * - G2
+     - With its clock gated, an SRAM keeps its last read word on its outputs through a
+       stall, where the kit's model drove X after an idle edge. A fault that reads the
+       output outside the cycle after the read (a holding register enable stuck at 1) then
+       gives the right word, so no bench run can catch it.
+     - medium
+     - No design change. The specification states that read data is used only in the
+       cycle after the read, and a mutant of that kind that survives is listed in
+       ``doc/mutants.rst`` with this reason.
+     - The benches' stall runs (``stall_sweep``, ``random_stalls``, the partition bench's
+       stalls) and the mutant run.
+   * - G3
+     - No functional fault was shown for a read, a write, a stall with ``advance`` low, scan
+       shift, reset or the reject revision's patch, which applies unchanged. Each SRAM is
+       clocked later by its gate, and the gate's enable (the request, which includes
+       ``advance``) meets a clock-gating check at a clock earlier than the SRAM's.
+     - risk
+     - Watched in the layout's timing at the clock tree and in sign-off.
+     - The partition's and the top's run records of the 1.12 GHz layout.

@@ -204,9 +204,11 @@ neither needs the tail registers.
 Holding registers
 ~~~~~~~~~~~~~~~~~
 
-SRAM read data is valid for one cycle only, because the kit's model drives X after a cycle
-with chip enable low. Each read is captured in a holding register in the cycle after it,
-whether or not the pipeline advances in that cycle. The SRAM wrappers contain these registers.
+SRAM read data is used in the cycle after the read only. The kit's model drives X after an
+edge with chip enable low, and each SRAM's clock is gated off in cycles without a request, so
+what the outputs hold later is not defined. Each read is captured in a holding register in the
+cycle after it, whether or not the pipeline advances in that cycle. The SRAM wrappers contain
+these registers.
 
 q placement and the gap rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +290,8 @@ enable, ``advance``:
 - Idle and inverse passes do not wait for feed beats.
 
 Large register groups (the FFT delay lines and the pipeline stages) are clock-gated by
-``advance`` through the clock gate wrapper, whose test enable is ``scan_en``.
+``advance`` through the clock gate wrapper, whose test enable is ``scan_en``. Each SRAM's
+clock is gated by its own request, which includes ``advance``, in the same way.
 
 Feed buffer
 ~~~~~~~~~~~
@@ -688,8 +691,10 @@ Memories
      - 33.25 x 84.0
 
 That is 24 macros in the partitions and 4 at the top. Each SRAM is used through a wrapper
-module, which holds the read holding register and asserts that the bank does not get a read
-and a write request in one cycle. The kit's SRAM views are typical only, so all timing figures
+module, which holds the read holding register and a clock gate that runs the SRAM's clock only
+in cycles with a request, and asserts that the bank does not get a read and a write request
+in one cycle. The SRAMs' Liberty views charge the clock pin's energy on every edge, enabled or
+not, so the gate saves that energy in idle cycles. The kit's SRAM views are typical only, so all timing figures
 through them are estimates and carry a 10% derate.
 
 
@@ -764,7 +769,7 @@ Clocking and timing
 -------------------
 
 ``clk_core`` enters on the west edge and is balanced to the top's own registers, the line
-buffers and the clock pins of the four partitions, each of which has its own tree. ``clk_isp``
+buffers' clock gates and the clock pins of the four partitions, each of which has its own tree. ``clk_isp``
 also enters on the west edge and runs only to the read side of the egress FIFO and its reset
 synchronizer at the south end of the overlap-add channel.
 

@@ -23,13 +23,19 @@ set block [ord::get_db_block]
 # TREES
 # Each partition's view gives the insertion delay from its clock pin to its registers, and
 # the tree builder starts the partition's branch that much earlier than the top's own
-# registers. The line buffers are taken off the clock while the tree is built and hung on it
-# afterwards, at a chosen arrival.
+# registers. Each line buffer is clocked through a clock gate of its own, which is taken off
+# the clock while the tree is built and hung on it afterwards, at a chosen arrival.
 set line_buffers {}
+set line_buffer_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/clk is not driven by a clock gate"
+    }
     lappend line_buffers $inst
-    [$inst findITerm clk] disconnect
+    lappend line_buffer_gates $gate
+    [$gate findITerm CLK] disconnect
   }
 }
 
@@ -58,12 +64,12 @@ estimate_parasitics -placement
 # LINE BUFFER CLOCKS
 # The line buffers' inputs need 50 ps of hold, while their paths have over 250 ps of setup
 # slack and the read data 200 ps of hold. Each line buffer therefore gets a clock buffer of its
-# own, placed beside a driver of the free-running register tree within 50 um of its clock pin.
-# The driver is the latest one whose clock leaves it early enough for the line buffer to be
-# clocked SRAM_CLOCK_ADVANCE before the registers' mean at the fast corner, counting about
-# 30 ps for the new buffer and its wire, or else the earliest one. The tree's net carries one
-# more short input only, so its registers keep their arrival. That saves most of the hold
-# buffers on the line buffer's 266 inputs.
+# own ahead of its clock gate, placed beside a driver of the free-running register tree within
+# 50 um of the gate. The driver is the latest one whose clock leaves it early enough for the
+# line buffer to be clocked SRAM_CLOCK_ADVANCE before the registers' mean at the fast corner,
+# counting about 50 ps for the new buffer, the gate and their wires, or else the earliest one.
+# The tree's net carries one more short input only, so its registers keep their arrival. That
+# saves most of the hold buffers on the line buffer's 266 inputs.
 proc fast_arrival {pin} {
   with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}
   if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -96,7 +102,7 @@ proc free_running {net port} {
 
 set dbu [$block getDbUnitsPerMicron]
 set mean [mean_clock_arrival clk_core fast]
-set target [expr {$mean - $::env(SRAM_CLOCK_ADVANCE) - 30.0}]
+set target [expr {$mean - $::env(SRAM_CLOCK_ADVANCE) - 50.0}]
 set candidates {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -112,8 +118,8 @@ foreach net [$block getNets] {
   lappend candidates [list $net [$box xCenter] [$box yCenter] $arrival]
 }
 
-foreach inst $line_buffers {
-  set clock_pin [$inst findITerm clk]
+foreach gate $line_buffer_gates {
+  set clock_pin [$gate findITerm CLK]
   set pin_box [$clock_pin getBBox]
   set early {}
   set late {}
@@ -134,12 +140,12 @@ foreach inst $line_buffers {
   } elseif {[llength $late] > 0} {
     set best [lindex [lsort -real -increasing -index 3 $late] 0]
   } else {
-    error "no net of the clk_core tree has a driver within 50 um of [$inst getName]/clk"
+    error "no net of the clk_core tree has a driver within 50 um of [$gate getName]/CLK"
   }
   lassign $best net x y arrival best_distance
   $clock_pin connect $net
-  set pin_name "[$inst getName]/clk"
-  regsub -all {[^A-Za-z0-9]+} [$inst getName] _ stem
+  set pin_name "[$gate getName]/CLK"
+  regsub -all {[^A-Za-z0-9]+} [$gate getName] _ stem
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins $pin_name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clkbuf_${stem} -net_name clknet_${stem}

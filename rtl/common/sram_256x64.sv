@@ -2,6 +2,7 @@
 module sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,         // the check waits for it; the RAM itself has no reset
+  input  logic        test_enable,   // scan shift: RAM clock on
   input  logic        rd_req,
   input  logic [7:0]  rd_addr,
   input  logic        wr_req,
@@ -16,8 +17,20 @@ module sram_256x64 (
 
   assign addr = wr_req ? wr_addr : rd_addr;
 
+  // RAM CLOCK
+  // The RAM's clock pin draws its energy on every edge, enabled or not, so its clock runs only
+  // in cycles with a request. Read data then stays on rd_data through idle cycles.
+  logic ram_clk;
+
+  clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (rd_req | wr_req),
+    .test_enable (test_enable),
+    .gclk        (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (rd_req | wr_req),
     .we_in   (wr_req),
     .addr_in (addr),

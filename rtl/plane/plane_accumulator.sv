@@ -287,51 +287,55 @@ module plane_accumulator
   end
 
   sram_256x64 u_sbank0 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .rd_req  (sum_rd_req[0]),
-    .rd_addr (sum_rd_addr[0]),
-    .wr_req  (sum_wr_req[0]),
-    .wr_addr (sum_wr_addr[0]),
-    .wr_data (sum_wr_data[0]),
-    .rd_data (sum_rd_data[0]),
-    .rd_hold (sum_rd_hold[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .rd_req      (sum_rd_req[0]),
+    .rd_addr     (sum_rd_addr[0]),
+    .wr_req      (sum_wr_req[0]),
+    .wr_addr     (sum_wr_addr[0]),
+    .wr_data     (sum_wr_data[0]),
+    .rd_data     (sum_rd_data[0]),
+    .rd_hold     (sum_rd_hold[0])
   );
 
   sram_256x64 u_sbank1 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .rd_req  (sum_rd_req[1]),
-    .rd_addr (sum_rd_addr[1]),
-    .wr_req  (sum_wr_req[1]),
-    .wr_addr (sum_wr_addr[1]),
-    .wr_data (sum_wr_data[1]),
-    .rd_data (sum_rd_data[1]),
-    .rd_hold (sum_rd_hold[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .rd_req      (sum_rd_req[1]),
+    .rd_addr     (sum_rd_addr[1]),
+    .wr_req      (sum_wr_req[1]),
+    .wr_addr     (sum_wr_addr[1]),
+    .wr_data     (sum_wr_data[1]),
+    .rd_data     (sum_rd_data[1]),
+    .rd_hold     (sum_rd_hold[1])
   );
 
   sram_256x32 u_wbank0 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .rd_req  (weight_rd_req[0]),
-    .rd_addr (weight_rd_addr[0]),
-    .wr_req  (weight_wr_req[0]),
-    .wr_addr (weight_wr_addr[0]),
-    .wr_data (weight_wr_data[0]),
-    .rd_data (weight_rd_data[0]),
-    .rd_hold (weight_rd_hold[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .rd_req      (weight_rd_req[0]),
+    .rd_addr     (weight_rd_addr[0]),
+    .wr_req      (weight_wr_req[0]),
+    .wr_addr     (weight_wr_addr[0]),
+    .wr_data     (weight_wr_data[0]),
+    .rd_data     (weight_rd_data[0]),
+    .rd_hold     (weight_rd_hold[0])
   );
 
   sram_256x32 u_wbank1 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .rd_req  (weight_rd_req[1]),
-    .rd_addr (weight_rd_addr[1]),
-    .wr_req  (weight_wr_req[1]),
-    .wr_addr (weight_wr_addr[1]),
-    .wr_data (weight_wr_data[1]),
-    .rd_data (weight_rd_data[1]),
-    .rd_hold (weight_rd_hold[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .rd_req      (weight_rd_req[1]),
+    .rd_addr     (weight_rd_addr[1]),
+    .wr_req      (weight_wr_req[1]),
+    .wr_addr     (weight_wr_addr[1]),
+    .wr_data     (weight_wr_data[1]),
+    .rd_data     (weight_rd_data[1]),
+    .rd_hold     (weight_rd_hold[1])
   );
 
   // TAIL REGISTERS

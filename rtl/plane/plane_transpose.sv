@@ -25,27 +25,29 @@ module plane_transpose (
   assign rd_req[1] = advance && read && read_bank;
 
   sram_256x32 u_tbank0 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .rd_req  (rd_req[0]),
-    .rd_addr (read_addr),
-    .wr_req  (wr_req[0]),
-    .wr_addr (write_addr),
-    .wr_data (write_data),
-    .rd_data (rd_data[0]),
-    .rd_hold (rd_hold[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .rd_req      (rd_req[0]),
+    .rd_addr     (read_addr),
+    .wr_req      (wr_req[0]),
+    .wr_addr     (write_addr),
+    .wr_data     (write_data),
+    .rd_data     (rd_data[0]),
+    .rd_hold     (rd_hold[0])
   );
 
   sram_256x32 u_tbank1 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .rd_req  (rd_req[1]),
-    .rd_addr (read_addr),
-    .wr_req  (wr_req[1]),
-    .wr_addr (write_addr),
-    .wr_data (write_data),
-    .rd_data (rd_data[1]),
-    .rd_hold (rd_hold[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .rd_req      (rd_req[1]),
+    .rd_addr     (read_addr),
+    .wr_req      (wr_req[1]),
+    .wr_addr     (write_addr),
+    .wr_data     (write_data),
+    .rd_data     (rd_data[1]),
+    .rd_hold     (rd_hold[1])
   );
 
   // READ CONTROL
