@@ -30,3 +30,4 @@ release_01,merge_plane,b7ec72b,whole sign-off from a clean checkout (PASS; --rel
 release_01,merge_engine,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.0,0,+8.8,0,0,4498,28184,release_01_clean_checkout.rst
 release_01,merge_plane_reject,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.4,0,+8.6,0,0,4759,30952,release_01_clean_checkout.rst
 release_01,merge_engine_reject,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.0,0,+8.8,0,0,4498,28184,release_01_clean_checkout.rst
+plane_11,merge_plane,70a8a10,timer correlation on the release 1.0 final database (no new layout),+9.1 hand-off check / +22.5 final stage / +35.4 sign-off,0,+8.6,,,,30911,plane_11_timer_correlation.rst
