@@ -7,10 +7,17 @@ HANDOFF_REVISIONS = base reject
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
 
+# Periods of clk_core in ps, one for each speed grade. The layout is built at CLK_CORE_PERIOD,
+# and the other grade's models are written again to show that they do not change.
+HANDOFF_GRADES = 892 943
+HANDOFF_OTHER_GRADE = $(firstword $(filter-out $(CLK_CORE_PERIOD),$(HANDOFF_GRADES)))
+
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
 # SOURCES OF EACH REVISION
 # A revision is given by the partition's layout folder, the top's layout folder and the top's
-# GDS. The partition's folder holds final.odb, final.v, final.spef, final.gds and views/ with
-# the LEF and the Liberty at ss, tt and ff; the top's holds final.odb, final.v and final.spef,
+# GDS. The partition's folder holds final.odb, final.v, final.spef, final.gds and the LEF in
+# views/; the top's holds final.odb, final.v and final.spef,
 # all under the names that the base's stages use. The reject revision changes the partition
 # alone, so its top is the base top's routed layout, timed with the reject partition's views,
 # and only the top's GDS is merged again.
@@ -37,10 +44,20 @@ HANDOFF_NO_LOGIC = $(TOP_FILL_CELLS) TAPCELL_ASAP7_75t_R
 HANDOFF_PLANE_TOP_LAYER = $(lastword $(subst -, ,$(PLANE_LAYERS)))
 HANDOFF_TOP_TOP_LAYER = $(lastword $(subst -, ,$(TOP_LAYERS)))
 
+# Supply and temperature of each corner, from the slowest to the fastest
+HANDOFF_CORNER_POINTS = ss:0.63:100 tt:0.70:25 ff:0.77:0
+
 # The top is timed with the partition's views of the same revision.
 handoff_top_libs = $(call asap7_cell_libs,$(1)) $(ASAP7_LIB)/fakeram7_256x256.lib $(2)
 
+# Mode and corner of a model name (shift_ff)
+model_mode = $(firstword $(subst _, ,$(1)))
+model_corner = $(corner_$(lastword $(subst _, ,$(1))))
+
 copy = @mkdir -p $(@D) && cp -f $< $@
+
+# The partition's models that the top's SDCs are read with, in the folder $(1)
+top_sdc_models = $(foreach mode,$(HANDOFF_MODES),$(1)/$(PLANE)_$(mode)_ss.lib $(1)/$(PLANE)_$(mode)_ff.lib)
 
 # RULES OF ONE REVISION
 # $(1) is the revision. Its layout folders, its hand-off folders and the work folders that hold
@@ -52,6 +69,8 @@ plane_out = $(HANDOFF)/$(1)/$(PLANE)
 top_out = $(HANDOFF)/$(1)/$(TOP)
 plane_work = $(HANDOFF)/$(1)/work/$(PLANE)
 top_work = $(HANDOFF)/$(1)/work/$(TOP)
+plane_grade = $(plane_work)/grade_$(HANDOFF_OTHER_GRADE)
+top_grade = $(top_work)/grade_$(HANDOFF_OTHER_GRADE)
 
 define handoff_revision
 
@@ -59,8 +78,6 @@ define handoff_revision
 $(plane_out)/$(PLANE).gds: $(plane_source)/final.gds
 	$$(copy)
 $(plane_out)/$(PLANE).lef: $(plane_source)/views/$(PLANE).lef
-	$$(copy)
-$(plane_out)/$(PLANE)_%.lib: $(plane_source)/views/$(PLANE)_%.lib
 	$$(copy)
 $(plane_out)/$(PLANE).v: $(plane_source)/final.v
 	$$(copy)
@@ -73,6 +90,27 @@ $(plane_out)/$(PLANE)_%.spef: $(plane_source)/final.spef
 $(plane_out)/$(PLANE)_pins.csv: $(plane_source)/final.odb flow/handoff/views.tcl
 	@mkdir -p $$(@D) $(plane_work)
 	@INPUT_DB=$$< OUTPUT_PINS=$$@ $$(call run_layout,flow/handoff/views.tcl,$(plane_work)/views.log)
+
+# PARTITION: TIMING MODELS
+# One mode and one corner a session, from the SDC without its driving cells. The functional
+# models are written again at the other grade's period into the work folder.
+$(plane_out)/$(PLANE)_%.lib: $(plane_source)/final.odb $(plane_out)/$(PLANE)_ss.spef $(PLANE_SDC) \
+  flow/handoff/model.tcl
+	@mkdir -p $$(@D) $(plane_work)
+	@CLK_CORE_PERIOD=$(CLK_CORE_PERIOD) PLATFORM_DIR=$(ASAP7) \
+	  LIB_FILES="$$(strip $$(call plane_libs,$$(call model_corner,$$*)))" \
+	  SDC=$(PLANE_SDC) SDC_NO_DRIVERS=1 MODE=$$(call model_mode,$$*) INPUT_DB=$$< \
+	  INPUT_SPEF=$(plane_out)/$(PLANE)_ss.spef LIBRARY_NAME=$(PLANE)_$$* OUTPUT_LIB=$$@ \
+	  $$(call run_layout,flow/handoff/model.tcl,$(plane_work)/model_$$*.log)
+
+$(plane_grade)/$(PLANE)_func_%.lib: $(plane_source)/final.odb $(plane_out)/$(PLANE)_ss.spef $(PLANE_SDC) \
+  flow/handoff/model.tcl
+	@mkdir -p $$(@D)
+	@CLK_CORE_PERIOD=$(HANDOFF_OTHER_GRADE) PLATFORM_DIR=$(ASAP7) \
+	  LIB_FILES="$$(strip $$(call plane_libs,$$(corner_$$*)))" \
+	  SDC=$(PLANE_SDC) SDC_NO_DRIVERS=1 MODE=func INPUT_DB=$$< \
+	  INPUT_SPEF=$(plane_out)/$(PLANE)_ss.spef LIBRARY_NAME=$(PLANE)_func_$$* OUTPUT_LIB=$$@ \
+	  $$(call run_layout,flow/handoff/model.tcl,$$(@D)/model_func_$$*.log)
 
 # PARTITION: CONSTRAINTS
 # The project's SDC of each mode, read on the final database and written out resolved
@@ -95,12 +133,19 @@ $(plane_work)/sdc_%_handoff.txt: $(plane_out)/$(PLANE)_%.sdc $(plane_out)/$(PLAN
 	  $$(call run_layout,flow/handoff/constraints.tcl,$(plane_work)/sdc_$$*_handoff.log)
 
 $(plane_work)/check_views.log: $(plane_out)/$(PLANE).lef $(plane_out)/$(PLANE)_pins.csv \
-  $(foreach corner,$(HANDOFF_CORNERS),$(plane_out)/$(PLANE)_$(corner).lib) flow/handoff/check_views.tcl
+  $(foreach model,$(HANDOFF_MODELS),$(plane_out)/$(PLANE)_$(model).lib) flow/handoff/check_views.tcl
 	@mkdir -p $$(@D)
 	@TECH_LEF=$(ASAP7_TECH_LEF) BLOCK_LEF=$(plane_out)/$(PLANE).lef DESIGN=$(PLANE) \
 	  TOP_LAYER=$(HANDOFF_PLANE_TOP_LAYER) PINS=$(plane_out)/$(PLANE)_pins.csv \
-	  LIB_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(plane_out)/$(PLANE)_$(corner).lib)" \
+	  LIB_FILES="$(foreach model,$(HANDOFF_MODELS),$(plane_out)/$(PLANE)_$(model).lib)" \
 	  $$(call run_layout,flow/handoff/check_views.tcl,$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(plane_work)/check_models.log: $(foreach model,$(HANDOFF_MODELS),$(plane_out)/$(PLANE)_$(model).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(plane_grade)/$(PLANE)_func_$(corner).lib) flow/handoff/check_models.py
+	@$$(call run_logged,python3 flow/handoff/check_models.py --design $(PLANE) --folder $(plane_out) \
+	  --modes $(HANDOFF_MODES) --scan-mode shift $(foreach point,$(HANDOFF_CORNER_POINTS),--corner $(point)) \
+	  $(foreach grade,$(HANDOFF_GRADES),--grade $(grade)) --other-grade $(plane_grade),$$@.tmp)
 	@mv $$@.tmp $$@
 
 $(plane_work)/check_netlist.log: $(plane_out)/$(PLANE).v flow/handoff/check_netlist.tcl
@@ -134,46 +179,66 @@ $(top_out)/$(TOP).lef: $(top_work)/abstract.lef $(top_work)/outline.txt flow/han
 	@python3 flow/handoff/outline_lef.py --lef $$< --outline $(top_work)/outline.txt \
 	  --tech-lef $(ASAP7_TECH_LEF) --top-layer $(HANDOFF_TOP_TOP_LAYER) --out $$@
 
-# TOP: TIMING MODEL
-# One corner a session, from the SDC without its driving cell, as for the partition's views
+# TOP: TIMING MODELS
+# As for the partition, each with the partition's model of the same mode and corner
 $(top_out)/$(TOP)_%.lib: $(top_source)/final.odb $(top_out)/$(TOP)_ss.spef $(plane_out)/$(PLANE)_%.lib \
-  $(TOP_SDC) flow/plane/abstract.tcl
+  $(TOP_SDC) flow/handoff/model.tcl
 	@mkdir -p $$(@D) $(top_work)
-	@PLATFORM_DIR=$(ASAP7) \
-	  LIB_FILES="$$(strip $$(call handoff_top_libs,$$(corner_$$*),$(plane_out)/$(PLANE)_$$*.lib))" \
-	  SDC=$(TOP_SDC) SDC_NO_DRIVERS=1 INPUT_DB=$$< INPUT_SPEF=$(top_out)/$(TOP)_ss.spef \
-	  LIBRARY_NAME=$(TOP)_$$* OUTPUT_LIB=$$@ \
-	  $$(call run_layout,flow/plane/abstract.tcl,$(top_work)/model_$$*.log)
+	@CLK_CORE_PERIOD=$(CLK_CORE_PERIOD) PLATFORM_DIR=$(ASAP7) \
+	  LIB_FILES="$$(strip $$(call handoff_top_libs,$$(call model_corner,$$*),$(plane_out)/$(PLANE)_$$*.lib))" \
+	  SDC=$(TOP_SDC) SDC_NO_DRIVERS=1 MODE=$$(call model_mode,$$*) INPUT_DB=$$< \
+	  INPUT_SPEF=$(top_out)/$(TOP)_ss.spef LIBRARY_NAME=$(TOP)_$$* OUTPUT_LIB=$$@ \
+	  $$(call run_layout,flow/handoff/model.tcl,$(top_work)/model_$$*.log)
+
+$(top_grade)/$(TOP)_func_%.lib: $(top_source)/final.odb $(top_out)/$(TOP)_ss.spef \
+  $(plane_grade)/$(PLANE)_func_%.lib $(TOP_SDC) flow/handoff/model.tcl
+	@mkdir -p $$(@D)
+	@CLK_CORE_PERIOD=$(HANDOFF_OTHER_GRADE) PLATFORM_DIR=$(ASAP7) \
+	  LIB_FILES="$$(strip $$(call handoff_top_libs,$$(corner_$$*),$(plane_grade)/$(PLANE)_func_$$*.lib))" \
+	  SDC=$(TOP_SDC) SDC_NO_DRIVERS=1 MODE=func INPUT_DB=$$< \
+	  INPUT_SPEF=$(top_out)/$(TOP)_ss.spef LIBRARY_NAME=$(TOP)_func_$$* OUTPUT_LIB=$$@ \
+	  $$(call run_layout,flow/handoff/model.tcl,$$(@D)/model_func_$$*.log)
 
 # TOP: CONSTRAINTS
-$(top_out)/$(TOP)_%.sdc: $(top_source)/final.odb $(top_out)/$(TOP)_ss.spef $(plane_out)/$(PLANE)_ss.lib \
-  $(plane_out)/$(PLANE)_ff.lib $(TOP_SDC) flow/handoff/constraints.tcl
+# Each SDC is read with the partition's models of its own mode.
+$(top_out)/$(TOP)_%.sdc: $(top_source)/final.odb $(top_out)/$(TOP)_ss.spef $(TOP_SDC) \
+  $(call top_sdc_models,$(plane_out)) flow/handoff/constraints.tcl
 	@mkdir -p $$(@D) $(top_work)
-	@PLATFORM_DIR=$(ASAP7) SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_ss.lib))" \
-	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_ff.lib))" \
+	@PLATFORM_DIR=$(ASAP7) \
+	  SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_$$*_ss.lib))" \
+	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_$$*_ff.lib))" \
 	  INPUT_DB=$$< INPUT_SPEF=$(top_out)/$(TOP)_ss.spef \
 	  ROLE=project MODE=$$* SDC=$(TOP_SDC) OUTPUT_SDC=$$@ OUTPUT_SLACK=$(top_work)/sdc_$$*_project.txt \
 	  $$(call run_layout,flow/handoff/constraints.tcl,$(top_work)/sdc_$$*_project.log)
 
 # TOP: CHECKS
-$(top_work)/sdc_%_handoff.txt: $(top_out)/$(TOP)_%.sdc $(top_out)/$(TOP)_ss.spef flow/handoff/constraints.tcl
-	@PLATFORM_DIR=$(ASAP7) SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_ss.lib))" \
-	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_ff.lib))" \
+$(top_work)/sdc_%_handoff.txt: $(top_out)/$(TOP)_%.sdc $(top_out)/$(TOP)_ss.spef \
+  $(call top_sdc_models,$(plane_out)) flow/handoff/constraints.tcl
+	@PLATFORM_DIR=$(ASAP7) \
+	  SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_$$*_ss.lib))" \
+	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_$$*_ff.lib))" \
 	  INPUT_DB=$(top_source)/final.odb INPUT_SPEF=$(top_out)/$(TOP)_ss.spef \
 	  ROLE=handoff MODE=$$* SDC=$$< OUTPUT_SLACK=$$@ \
 	  $$(call run_layout,flow/handoff/constraints.tcl,$(top_work)/sdc_$$*_handoff.log)
 
 $(top_work)/check_views.log: $(top_out)/$(TOP).lef $(top_out)/$(TOP)_pins.csv $(top_work)/outline.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),$(top_out)/$(TOP)_$(corner).lib) flow/handoff/check_views.tcl
+  $(foreach model,$(HANDOFF_MODELS),$(top_out)/$(TOP)_$(model).lib) flow/handoff/check_views.tcl
 	@mkdir -p $$(@D)
 	@TECH_LEF=$(ASAP7_TECH_LEF) BLOCK_LEF=$(top_out)/$(TOP).lef DESIGN=$(TOP) \
 	  TOP_LAYER=$(HANDOFF_TOP_TOP_LAYER) PINS=$(top_out)/$(TOP)_pins.csv OUTLINE=$(top_work)/outline.txt \
-	  LIB_FILES="$(foreach corner,$(HANDOFF_CORNERS),$(top_out)/$(TOP)_$(corner).lib)" \
+	  LIB_FILES="$(foreach model,$(HANDOFF_MODELS),$(top_out)/$(TOP)_$(model).lib)" \
 	  $$(call run_layout,flow/handoff/check_views.tcl,$$@.tmp)
 	@mv $$@.tmp $$@
 
-$(top_work)/check_netlist.log: $(top_out)/$(TOP).v $(plane_out)/$(PLANE)_ss.lib flow/handoff/check_netlist.tcl
-	@LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_ss.lib))" NETLIST=$$< DESIGN=$(TOP) \
+$(top_work)/check_models.log: $(foreach model,$(HANDOFF_MODELS),$(top_out)/$(TOP)_$(model).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(top_grade)/$(TOP)_func_$(corner).lib) flow/handoff/check_models.py
+	@$$(call run_logged,python3 flow/handoff/check_models.py --design $(TOP) --folder $(top_out) \
+	  --modes $(HANDOFF_MODES) --scan-mode shift $(foreach point,$(HANDOFF_CORNER_POINTS),--corner $(point)) \
+	  $(foreach grade,$(HANDOFF_GRADES),--grade $(grade)) --other-grade $(top_grade),$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(top_work)/check_netlist.log: $(top_out)/$(TOP).v $(plane_out)/$(PLANE)_func_ss.lib flow/handoff/check_netlist.tcl
+	@LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_func_ss.lib))" NETLIST=$$< DESIGN=$(TOP) \
 	  BLOCKS="$(PLANE) fakeram7_256x256" $$(call run_layout,flow/handoff/check_netlist.tcl,$$@.tmp)
 	@mv $$@.tmp $$@
 
@@ -185,11 +250,11 @@ $(top_work)/check_gds.log: $(top_out)/$(TOP).gds $(top_out)/$(TOP).lef flow/hand
 # SUMMARY
 handoff_products_$(1) := \
   $(foreach level,$(PLANE) $(TOP),$(addprefix $(HANDOFF)/$(1)/$(level)/$(level), \
-    .gds .lef .v _pins.csv $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+    .gds .lef .v _pins.csv $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+    $(foreach model,$(HANDOFF_MODELS),_$(model).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 handoff_checks_$(1) := $(foreach work,$(plane_work) $(top_work), \
   $(foreach mode,$(HANDOFF_MODES),$(work)/sdc_$(mode)_handoff.txt) \
-  $(work)/check_views.log $(work)/check_netlist.log $(work)/check_gds.log)
+  $(work)/check_views.log $(work)/check_models.log $(work)/check_netlist.log $(work)/check_gds.log)
 
 $(HANDOFF)/$(1)/summary.txt: $$(handoff_products_$(1)) $$(handoff_checks_$(1)) flow/handoff/report.py
 	@python3 flow/handoff/report.py --folder $(HANDOFF)/$(1) --level $(PLANE) --level $(TOP) \
