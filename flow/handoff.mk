@@ -8,10 +8,13 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
 
 # Periods of clk_core in ps, one for each speed grade. The layout is built at CLK_CORE_PERIOD,
-# and the other grade's models are written again to show that they do not change.
+# and the other grade's models and shift SDC are written again to show that they do not change.
 HANDOFF_GRADES = 892 943
 HANDOFF_OTHER_GRADE = $(firstword $(filter-out $(CLK_CORE_PERIOD),$(HANDOFF_GRADES)))
 
+# Standalone SDCs: the functional mode at each grade, and scan shift, whose clocks run at 100 MHz
+# in both grades
+HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),func_$(grade)) shift
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 # SOURCES OF EACH REVISION
@@ -50,7 +53,9 @@ HANDOFF_CORNER_POINTS = ss:0.63:100 tt:0.70:25 ff:0.77:0
 # The top is timed with the partition's views of the same revision.
 handoff_top_libs = $(call asap7_cell_libs,$(1)) $(ASAP7_LIB)/fakeram7_256x256.lib $(2)
 
-# Mode and corner of a model name (shift_ff)
+# Mode and grade of an SDC name (func_892, shift), mode and corner of a model name (shift_ff)
+sdc_mode = $(firstword $(subst _, ,$(1)))
+sdc_grade = $(or $(word 2,$(subst _, ,$(1))),$(CLK_CORE_PERIOD))
 model_mode = $(firstword $(subst _, ,$(1)))
 model_corner = $(corner_$(lastword $(subst _, ,$(1))))
 
@@ -113,14 +118,25 @@ $(plane_grade)/$(PLANE)_func_%.lib: $(plane_source)/final.odb $(plane_out)/$(PLA
 	  $$(call run_layout,flow/handoff/model.tcl,$$(@D)/model_func_$$*.log)
 
 # PARTITION: CONSTRAINTS
-# The project's SDC of each mode, read on the final database and written out resolved
+# The project's SDC of each mode and grade, read on the final database and written out
+# resolved. The shift SDC is written again at the other grade's period into the work folder.
 $(plane_out)/$(PLANE)_%.sdc: $(plane_source)/final.odb $(plane_out)/$(PLANE)_ss.spef $(PLANE_SDC) \
   flow/handoff/constraints.tcl
 	@mkdir -p $$(@D) $(plane_work)
 	@PLATFORM_DIR=$(ASAP7) SLOW_LIB_FILES="$$(strip $$(call plane_libs,SS))" \
 	  FAST_LIB_FILES="$$(strip $$(call plane_libs,FF))" INPUT_DB=$$< INPUT_SPEF=$(plane_out)/$(PLANE)_ss.spef \
-	  ROLE=project MODE=$$* SDC=$(PLANE_SDC) OUTPUT_SDC=$$@ OUTPUT_SLACK=$(plane_work)/sdc_$$*_project.txt \
+	  ROLE=project MODE=$$(call sdc_mode,$$*) CLK_CORE_PERIOD=$$(call sdc_grade,$$*) SDC=$(PLANE_SDC) \
+	  OUTPUT_SDC=$$@ OUTPUT_SLACK=$(plane_work)/sdc_$$*_project.txt \
 	  $$(call run_layout,flow/handoff/constraints.tcl,$(plane_work)/sdc_$$*_project.log)
+
+$(plane_grade)/$(PLANE)_shift.sdc: $(plane_source)/final.odb $(plane_out)/$(PLANE)_ss.spef $(PLANE_SDC) \
+  flow/handoff/constraints.tcl
+	@mkdir -p $$(@D)
+	@PLATFORM_DIR=$(ASAP7) SLOW_LIB_FILES="$$(strip $$(call plane_libs,SS))" \
+	  FAST_LIB_FILES="$$(strip $$(call plane_libs,FF))" INPUT_DB=$$< INPUT_SPEF=$(plane_out)/$(PLANE)_ss.spef \
+	  ROLE=project MODE=shift CLK_CORE_PERIOD=$(HANDOFF_OTHER_GRADE) SDC=$(PLANE_SDC) \
+	  OUTPUT_SDC=$$@ OUTPUT_SLACK=$$(@D)/sdc_shift_project.txt \
+	  $$(call run_layout,flow/handoff/constraints.tcl,$$(@D)/sdc_shift_project.log)
 
 # PARTITION: CHECKS
 # Each hand-off SDC is read in a session of its own, as the SoC would read it.
@@ -129,7 +145,7 @@ $(plane_work)/sdc_%_handoff.txt: $(plane_out)/$(PLANE)_%.sdc $(plane_out)/$(PLAN
 	@PLATFORM_DIR=$(ASAP7) SLOW_LIB_FILES="$$(strip $$(call plane_libs,SS))" \
 	  FAST_LIB_FILES="$$(strip $$(call plane_libs,FF))" \
 	  INPUT_DB=$(plane_source)/final.odb INPUT_SPEF=$(plane_out)/$(PLANE)_ss.spef \
-	  ROLE=handoff MODE=$$* SDC=$$< OUTPUT_SLACK=$$@ \
+	  ROLE=handoff MODE=$$(call sdc_mode,$$*) SDC=$$< OUTPUT_SLACK=$$@ \
 	  $$(call run_layout,flow/handoff/constraints.tcl,$(plane_work)/sdc_$$*_handoff.log)
 
 $(plane_work)/check_views.log: $(plane_out)/$(PLANE).lef $(plane_out)/$(PLANE)_pins.csv \
@@ -205,20 +221,32 @@ $(top_out)/$(TOP)_%.sdc: $(top_source)/final.odb $(top_out)/$(TOP)_ss.spef $(TOP
   $(call top_sdc_models,$(plane_out)) flow/handoff/constraints.tcl
 	@mkdir -p $$(@D) $(top_work)
 	@PLATFORM_DIR=$(ASAP7) \
-	  SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_$$*_ss.lib))" \
-	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_$$*_ff.lib))" \
+	  SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_$$(call sdc_mode,$$*)_ss.lib))" \
+	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_$$(call sdc_mode,$$*)_ff.lib))" \
 	  INPUT_DB=$$< INPUT_SPEF=$(top_out)/$(TOP)_ss.spef \
-	  ROLE=project MODE=$$* SDC=$(TOP_SDC) OUTPUT_SDC=$$@ OUTPUT_SLACK=$(top_work)/sdc_$$*_project.txt \
+	  ROLE=project MODE=$$(call sdc_mode,$$*) CLK_CORE_PERIOD=$$(call sdc_grade,$$*) SDC=$(TOP_SDC) \
+	  OUTPUT_SDC=$$@ OUTPUT_SLACK=$(top_work)/sdc_$$*_project.txt \
 	  $$(call run_layout,flow/handoff/constraints.tcl,$(top_work)/sdc_$$*_project.log)
+
+$(top_grade)/$(TOP)_shift.sdc: $(top_source)/final.odb $(top_out)/$(TOP)_ss.spef $(TOP_SDC) \
+  $(call top_sdc_models,$(plane_out)) flow/handoff/constraints.tcl
+	@mkdir -p $$(@D)
+	@PLATFORM_DIR=$(ASAP7) \
+	  SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_shift_ss.lib))" \
+	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_shift_ff.lib))" \
+	  INPUT_DB=$$< INPUT_SPEF=$(top_out)/$(TOP)_ss.spef \
+	  ROLE=project MODE=shift CLK_CORE_PERIOD=$(HANDOFF_OTHER_GRADE) SDC=$(TOP_SDC) \
+	  OUTPUT_SDC=$$@ OUTPUT_SLACK=$$(@D)/sdc_shift_project.txt \
+	  $$(call run_layout,flow/handoff/constraints.tcl,$$(@D)/sdc_shift_project.log)
 
 # TOP: CHECKS
 $(top_work)/sdc_%_handoff.txt: $(top_out)/$(TOP)_%.sdc $(top_out)/$(TOP)_ss.spef \
   $(call top_sdc_models,$(plane_out)) flow/handoff/constraints.tcl
 	@PLATFORM_DIR=$(ASAP7) \
-	  SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_$$*_ss.lib))" \
-	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_$$*_ff.lib))" \
+	  SLOW_LIB_FILES="$$(strip $$(call handoff_top_libs,SS,$(plane_out)/$(PLANE)_$$(call sdc_mode,$$*)_ss.lib))" \
+	  FAST_LIB_FILES="$$(strip $$(call handoff_top_libs,FF,$(plane_out)/$(PLANE)_$$(call sdc_mode,$$*)_ff.lib))" \
 	  INPUT_DB=$(top_source)/final.odb INPUT_SPEF=$(top_out)/$(TOP)_ss.spef \
-	  ROLE=handoff MODE=$$* SDC=$$< OUTPUT_SLACK=$$@ \
+	  ROLE=handoff MODE=$$(call sdc_mode,$$*) SDC=$$< OUTPUT_SLACK=$$@ \
 	  $$(call run_layout,flow/handoff/constraints.tcl,$(top_work)/sdc_$$*_handoff.log)
 
 $(top_work)/check_views.log: $(top_out)/$(TOP).lef $(top_out)/$(TOP)_pins.csv $(top_work)/outline.txt \
@@ -251,14 +279,15 @@ $(top_work)/check_gds.log: $(top_out)/$(TOP).gds $(top_out)/$(TOP).lef flow/hand
 handoff_products_$(1) := \
   $(foreach level,$(PLANE) $(TOP),$(addprefix $(HANDOFF)/$(1)/$(level)/$(level), \
     .gds .lef .v _pins.csv $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
-    $(foreach model,$(HANDOFF_MODELS),_$(model).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+    $(foreach model,$(HANDOFF_MODELS),_$(model).lib) $(foreach sdc,$(HANDOFF_SDCS),_$(sdc).sdc)))
 handoff_checks_$(1) := $(foreach work,$(plane_work) $(top_work), \
-  $(foreach mode,$(HANDOFF_MODES),$(work)/sdc_$(mode)_handoff.txt) \
-  $(work)/check_views.log $(work)/check_models.log $(work)/check_netlist.log $(work)/check_gds.log)
+  $(foreach sdc,$(HANDOFF_SDCS),$(work)/sdc_$(sdc)_handoff.txt) \
+  $(work)/check_views.log $(work)/check_models.log $(work)/check_netlist.log $(work)/check_gds.log) \
+  $(plane_grade)/$(PLANE)_shift.sdc $(top_grade)/$(TOP)_shift.sdc
 
 $(HANDOFF)/$(1)/summary.txt: $$(handoff_products_$(1)) $$(handoff_checks_$(1)) flow/handoff/report.py
 	@python3 flow/handoff/report.py --folder $(HANDOFF)/$(1) --level $(PLANE) --level $(TOP) \
-	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode)) --out $$@
+	  $(foreach sdc,$(HANDOFF_SDCS),--sdc $(sdc)) --other-grade grade_$(HANDOFF_OTHER_GRADE) --out $$@
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(HANDOFF)/$(1)/summary.txt

@@ -37,8 +37,8 @@ foreach port [get_ports *] {
     [get_property $port slack_min]]
 }
 close $report
-puts [format "HANDOFF %s %s SDC: worst setup slack %.3f ps (slow), worst hold slack %.3f ps (fast)" \
-  $::env(MODE) $::env(ROLE) $setup $hold]
+puts [format "HANDOFF %s %s SDC, clk_core %s ps: worst setup slack %.3f ps (slow), worst hold slack %.3f ps (fast)" \
+  $::env(MODE) $::env(ROLE) [format %g [get_property [get_clocks clk_core] period]] $setup $hold]
 
 # The written SDC holds every port delay as a number against its reference register.
 if {[info exists ::env(OUTPUT_SDC)]} {

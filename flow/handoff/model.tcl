@@ -30,4 +30,4 @@ if {[llength $drivers] > 0} {
 write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name [[ord::get_db_block] getName] \
   $::env(OUTPUT_LIB)
 puts "HANDOFF $::env(LIBRARY_NAME): $::env(MODE) mode, clk_core\
-  [get_property [get_clocks clk_core] period] ps, no driving cell"
+  [format %g [get_property [get_clocks clk_core] period]] ps, no driving cell"

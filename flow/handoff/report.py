@@ -36,11 +36,35 @@ def sdc_faults(sdc, log):
     return faults
 
 
+def clock_period(sdc, clock):
+    with open(sdc) as handle:
+        periods = re.findall(rf"^create_clock -name {clock} -period (\S+)", handle.read(), re.M)
+    return float(periods[0]) if len(periods) == 1 else None
+
+
+def grade_faults(folder, level, sdc, other_grade):
+    # A functional SDC declares its grade's period of clk_core. The shift SDC serves both grades,
+    # so the one written at the other grade's period must be the same file.
+    path = os.path.join(folder, level, f"{level}_{sdc}.sdc")
+    mode, _, grade = sdc.partition("_")
+    if grade:
+        period = clock_period(path, "clk_core")
+        if period != float(grade):
+            return [f"{level}_{sdc}.sdc gives clk_core a period of {period}, not {grade} ps"]
+        return []
+    other = os.path.join(folder, "work", level, other_grade, f"{level}_{sdc}.sdc")
+    with open(path) as first, open(other) as second:
+        if first.read() != second.read():
+            return [f"{level}_{sdc}.sdc differs from the one written at the other grade ({other})"]
+    return []
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hand-off views of one revision and what their checks found")
     parser.add_argument("--folder", required=True, help="build/handoff/REVISION")
     parser.add_argument("--level", action="append", required=True)
-    parser.add_argument("--mode", action="append", required=True)
+    parser.add_argument("--sdc", action="append", required=True, help="MODE_GRADE, or MODE for both grades")
+    parser.add_argument("--other-grade", required=True, help="work folder of the views written at the other grade")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -51,14 +75,14 @@ def main():
     # SDC AGAINST THE PROJECT'S
     compared = []
     lines.append("Worst slack on the final database, ps (setup at slow, hold at fast)")
-    lines.append(f"{'level':14} {'mode':6} {'project setup':>14} {'hand-off setup':>15} "
+    lines.append(f"{'level':14} {'SDC':9} {'project setup':>14} {'hand-off setup':>15} "
                  f"{'project hold':>13} {'hand-off hold':>14}")
     for level in args.level:
         work = os.path.join(args.folder, "work", level)
-        for mode in args.mode:
+        for mode in args.sdc:
             project, project_ports = slack(os.path.join(work, f"sdc_{mode}_project.txt"))
             handoff, handoff_ports = slack(os.path.join(work, f"sdc_{mode}_handoff.txt"))
-            lines.append(f"{level:14} {mode:6} {project['setup']:>14} {handoff['setup']:>15} "
+            lines.append(f"{level:14} {mode:9} {project['setup']:>14} {handoff['setup']:>15} "
                          f"{project['hold']:>13} {handoff['hold']:>14}")
             if project != handoff:
                 faults.append(f"{level} {mode}: the hand-off SDC times {handoff}, the project's {project}")
@@ -74,8 +98,10 @@ def main():
             compared.append(len(project_ports))
             faults += sdc_faults(os.path.join(args.folder, level, f"{level}_{mode}.sdc"),
                                  os.path.join(work, f"sdc_{mode}_handoff.log"))
+            faults += grade_faults(args.folder, level, mode, args.other_grade)
     lines.append(f"The worst setup and hold slack through each port was compared too "
-                 f"({min(compared)} to {max(compared)} ports a level).")
+                 f"({min(compared)} to {max(compared)} ports a level). Each functional SDC gives clk_core "
+                 f"its grade's period, and each shift SDC is the same when written at the other grade.")
     lines.append("")
 
     # LOADED VIEWS
