@@ -29,7 +29,7 @@ Clocks
      - Scan shift
      - Ports timed to it
    * - ``clk_core``
-     - 1.06 GHz (0.943 ns)
+     - 1.06 GHz (0.943 ns) or 1.12 GHz (0.892 ns), by speed grade
      - 100 MHz
      - ``ingress_*``
    * - ``clk_isp``
@@ -87,37 +87,103 @@ Hand-off views
 for each revision (``base``, ``reject``) and each level (``merge_engine``, ``merge_plane``).
 It then loads every view again and writes what it found into
 ``build/handoff/REVISION/summary.txt``. The views are build products and are not kept in the
-repository. ``make handoff-base`` builds the base revision alone, once its layout is
-built, in 40 s (16 s with ``make -j4``). The run is not part of CI.
+repository. ``make handoff-base`` builds the base revision alone, once its layout is built.
+The run is not part of CI. In the run described under Checks below, both revisions took 46 s
+with ``make -j4`` and 151 s without it, from an empty hand-off folder.
+
+One layout of each level and revision serves both speed grades. The table gives the grade,
+mode and corner that each file serves.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 38 32
+   :widths: 30 34 12 12 12
 
    * - File
-     - Contents
-     - Written from
+     - Contents and source
+     - Grade
+     - Mode
+     - Corner
    * - ``LEVEL.gds``
-     - layout, with the partitions as child cells of the top
-     - the level's final GDS, copied
+     - layout, with the partitions as child cells of the top, copied from the level's final
+       GDS
+     - both
+     - both
+     - all
    * - ``LEVEL.lef``
-     - abstract: signal pins, supply straps, obstructions
-     - partition: its view stage; top: its final database, notch cut out
-   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - timing model of the functional mode, one corner each
-     - the final database and its parasitics, one corner a session
+     - abstract with signal pins, supply straps and obstructions, from the partition's view
+       stage and the top's final database (notch cut out)
+     - both
+     - both
+     - all
+   * - ``LEVEL_func_ss.lib``, ``LEVEL_func_tt.lib``, ``LEVEL_func_ff.lib``
+     - timing model, one session each, from the final database and the hand-off SPEF
+     - both
+     - functional
+     - ss, tt, ff
+   * - ``LEVEL_shift_ss.lib``, ``LEVEL_shift_tt.lib``, ``LEVEL_shift_ff.lib``
+     - timing model, written the same way
+     - both
+     - scan shift
+     - ss, tt, ff
    * - ``LEVEL.v``
-     - final netlist, without fillers and taps
-     - partition: its final stage; top: its final database
+     - final netlist without fillers and taps, from the partition's final stage and the top's
+       final database
+     - both
+     - both
+     - all
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
-     - extracted parasitics
-     - the final stage's extraction
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of each mode, standing alone
-     - the level's SDC, read on the final database and written out
+     - extracted parasitics, copied from the final stage
+     - both
+     - both
+     - ss, tt, ff
+   * - ``LEVEL_func_943.sdc``
+     - constraints standing alone, from the level's SDC read on the final database
+     - 1.06 GHz
+     - functional
+     - all
+   * - ``LEVEL_func_892.sdc``
+     - the same at the faster grade's period
+     - 1.12 GHz
+     - functional
+     - all
+   * - ``LEVEL_shift.sdc``
+     - the same for scan shift
+     - both
+     - scan shift
+     - all
    * - ``LEVEL_pins.csv``
-     - pin order: pin, direction, edge, layer, position along the edge (um)
-     - the final database
+     - pin order (pin, direction, edge, layer, position along the edge in um), from the final
+       database
+     - both
+     - both
+     - all
+
+Each Liberty file holds a library named after the file (``merge_engine_shift_ff`` in
+``merge_engine_shift_ff.lib``), so the models of both modes can be loaded into one session.
+
+Speed grades
+~~~~~~~~~~~~
+
+- ``clk_core`` runs at 0.943 ns in the 1.06 GHz grade and at 0.892 ns in the 1.12 GHz grade.
+  ``clk_isp``, scan shift and every other target are the same in both. The layout is built at
+  0.892 ns.
+- The timing models serve both grades. A model holds the delays and checks between the clock
+  pins and the ports, and these come from the cells and wires of the final database, not from
+  the period. ``make handoff`` writes each functional model again with ``clk_core`` at the
+  other grade's period and requires the same arcs and values.
+- The ``minimum_period`` arc of ``clk_core`` gives the shortest period that the level's own
+  register paths allow at that corner, with the 30 ps setup uncertainty and the 5% OCV of the
+  constraints, in the layout tool's timer. It is the same at both grades too, and the SoC's
+  timer checks it against the grade's period.
+- The top's minimum period covers the top's own paths and its paths through the partitions'
+  ports. Paths inside a partition are in the partition's model only, so the engine's shortest
+  period is the larger of the two levels' figures.
+- The functional SDC is written for each grade. Besides the period of ``clk_core``, the
+  partition's port delays follow the period, because each side of a registered boundary gets
+  half of what the period leaves after the top's wire (496 ps at 0.892 ns, 521.5 ps at
+  0.943 ns). The top's port delays are the specification's and the same in both grades.
+- Scan shift runs both clocks at 100 MHz in either grade, so one shift SDC serves both.
+  ``make handoff`` writes it again at the other grade's period and requires the same file.
 
 Placement
 ~~~~~~~~~
@@ -143,20 +209,42 @@ Timing models
 
 - ``ss`` is SS (0.63 V, 100 C) for setup, ``ff`` is FF (0.77 V, 0 C) for hold and ``tt`` is TT
   (0.70 V, 25 C).
-- The models are of the functional mode, with ``scan_en`` at 0. Scan shift is timed at the
-  SoC on the netlist and parasitics, with the shift SDC.
-- No driving cell is counted into the models' input arcs, so the SoC times its own drivers.
-  The top's model holds the partitions through their own models.
+- The ``func`` models hold ``scan_en`` at 0 and the ``shift`` models at 1, each by case
+  analysis, so ``scan_en`` has no arc in either mode.
+- Each model is written in a session of its own with one corner's libraries, because a
+  session with several corners loaded can give the fast model the slow corner's
+  clock-to-output delays.
+- No driving cell is counted into the models' arcs, so the SoC times its own drivers. The
+  model script stops if the SDC still sets one, since the clock port's driver would be counted
+  into every arc.
+- The top's model holds the partitions through the partition's model of the same mode and
+  corner.
 - The top's model leaves out the exceptions that end inside the block. Those are the egress
   FIFO's crossings, and no port path passes through them.
 - Paths through the SRAMs rest on their typical-only views with a 10% derate, so the models'
   figures on those paths are estimates.
 
+The functional and shift models of a level have the same arcs at every port. The kit's scan
+flop checks both its data and its scan input whatever its scan enable is, so holding
+``scan_en`` at 0 or 1 takes no check away, and every port is registered next to its pin. The
+functional models therefore time ``scan_in`` and ``scan_out`` too, and the shift models time
+the data ports too. The two modes differ only on the clock pins. On the release 1.0 layout the
+partition's minimum period of ``clk_core`` at ``ss`` is 933.9 ps in ``func`` and 920.5 ps in
+``shift``, and the pulse widths and clock tree paths of either level differ by 0.4 ps at most.
+
+Some ports have no arc in either mode:
+
+- ``ingress_tlast`` and ``ingress_tuser[1]`` of the top, and ``feed_tile_start``,
+  ``feed_frame_start`` and ``feed_sample[15:14]`` of the partition, because no logic in the
+  level's netlist reads them.
+- ``egress_tdata`` bits 16p + 15 and 16p + 14, which are tied low.
+
 Constraints
 ~~~~~~~~~~~
 
 - Each SDC holds the clocks, uncertainty, derates, case analysis on ``scan_en``, exceptions,
-  input drivers and output loads of ``doc/constraints.rst`` for one mode. It sources no file.
+  input drivers and output loads of ``doc/constraints.rst`` for one mode and, in the
+  functional mode, one grade. It sources no file.
 - Every port delay is a number, given against a reference pin (``-reference_pin``). That pin
   is the clock pin of the register whose clock arrival is closest to the mean arrival at the
   level's registers, at both the slow and the fast corner of the final database. An input
@@ -197,54 +285,77 @@ Checks
      - Loaded again, and must hold
    * - SDC
      - Read in a session of its own on the final database and the hand-off SPEF, with the slow
-       and fast corners. The worst setup slack (slow), the worst hold slack (fast) and the worst
-       slack through every port equal those of the project's SDC read the same way. The file
-       calls no helper, and no warning names it.
+       and fast corners and, at the top, the partition's models of the SDC's mode. The worst
+       setup slack (slow), the worst hold slack (fast) and the worst slack through every port
+       equal those of the project's SDC read the same way at the same period. The file calls
+       no helper, and no warning names it. A functional SDC gives ``clk_core`` the period in
+       its name, and the shift SDC written at the other grade's period is the same file.
    * - LEF, Liberty, pin order
-     - Read into one session with the technology LEF. Every corner's model has exactly the
-       LEF's signal pins, and the pin order lists the same pins on the same layers. On each
-       layer the obstructions fill the outline and stay inside it, below the level's highest
-       routing layer.
+     - Read into one session with the technology LEF. Every model of both modes and three
+       corners has exactly the LEF's signal pins, and the pin order lists the same pins on the
+       same layers. On each layer the obstructions fill the outline and stay inside it, below
+       the level's highest routing layer.
+   * - Timing models
+     - Each library is named after its file and holds one cell named after the level, at its
+       corner's supply and temperature. Every corner of a mode has the same arcs, and every
+       clock-to-output and clock tree delay falls from ``ss`` to ``tt`` to ``ff``. In the shift
+       models every scan input has setup and hold arcs and every scan output a clock-to-output
+       arc. Each functional model written again at the other grade's period equals the
+       hand-off one to 0.001 ps. The model script stops on a driving cell in the SDC.
    * - Netlist
      - Linked against the cells at SS and the SRAM views, and the top's also against the
-       partition's ``ss`` model. Every instance is a library cell.
+       partition's ``func_ss`` model. Every instance is a library cell.
    * - GDS
      - Read by KLayout: one top cell named after the level, its box equal to the LEF's
        ``SIZE``, the SRAMs and partitions placed, and no empty cell but the SRAMs.
 
-Each check was seen to fail once on a broken input, as listed in the commit that added
-``make handoff``.
+Each check was seen to fail once on a broken input, as listed in the commits that added it.
 
-On the base revision (``make handoff-base`` on commit 4f93f4b) both SDCs of each level and
-mode time the final database alike:
+We ran ``make handoff`` on commit 25ea1f7 with the ``HANDOFF_*`` variables pointed at a copy
+of the release 1.0 layouts, which were closed at 0.943 ns. Every check passed on both
+revisions. On the base revision both SDCs of each level, mode and grade time the final
+database alike:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Mode
+     - SDC
      - Worst setup slack, project / hand-off SDC
      - Worst hold slack, project / hand-off SDC
    * - ``merge_plane``
-     - ``func``
+     - ``func_943``
      - +9.146 / +9.146 ps
+     - +8.561 / +8.561 ps
+   * - ``merge_plane``
+     - ``func_892``
+     - -41.854 / -41.854 ps
      - +8.561 / +8.561 ps
    * - ``merge_plane``
      - ``shift``
      - +6773.202 / +6773.202 ps
      - +8.561 / +8.561 ps
    * - ``merge_engine``
-     - ``func``
+     - ``func_943``
      - +28.763 / +28.763 ps
      - +9.917 / +9.917 ps
    * - ``merge_engine``
-     - ``shift``
-     - +321.449 / +321.449 ps
+     - ``func_892``
+     - -22.237 / -22.237 ps
      - +9.917 / +9.917 ps
+   * - ``merge_engine``
+     - ``shift``
+     - +271.449 / +271.449 ps
+     - +9.917 / +9.917 ps
+
+The 0.892 ns rows are negative because that layout was closed at 0.943 ns. The models agree,
+with a minimum period of ``clk_core`` at ``ss`` of 933.854 ps in the partition's model and
+914.237 ps in the top's. The top's shift slack is 50 ps below release 1.0's +321.449 ps
+because the constraints now bound the crossings and reset inputs at 850 ps, down from 900 ps.
 
 These figures come from the layout tool's timer on the final stage's extraction. Sign-off
 extracts again with its own rules and reads +35.4 ps (partition) and +35.0 ps (top) of setup
-slack in ``func`` at SS. The partition's +9.1 ps is a path in the row engine
+slack in ``func`` at SS and 0.943 ns. The partition's +9.1 ps is a path in the row engine
 (``u_row.b_cos[4]`` to ``u_row.product_im_low[28]``). With ``scan_en`` left free, as in the
 final stage's own report, the partition's worst setup slack is +22.5 ps. We have not traced
 either difference.
@@ -258,8 +369,7 @@ are named by three variables:
 
 - ``HANDOFF_PLANE_reject``, the partition's layout folder (by default
   ``build/merge_plane_reject/layout``). It holds ``final.odb``, ``final.v``, ``final.spef``,
-  ``final.gds`` and ``views/`` with ``merge_plane.lef`` and the ``ss``, ``tt`` and ``ff``
-  Liberty.
+  ``final.gds`` and ``views/merge_plane.lef``.
 - ``HANDOFF_TOP_reject``, the top's layout folder (by default the base top's).
 - ``HANDOFF_TOP_GDS_reject``, the top's GDS (by default
   ``build/merge_engine_reject/layout/final.gds``).
