@@ -30,9 +30,13 @@ PLANE_PLACE_HOOK ?=
 PLANE_CLOCK_LAYERS := M4-M5
 # Skew bound of the tree, ps
 PLANE_CLOCK_SKEW := 30
-# Slack that the repairs aim for, ps
-PLANE_SETUP_MARGIN := 10
-PLANE_HOLD_MARGIN := 10
+# Slack that the repairs aim for, ps, in the layout tool's timer. On global routes it reads
+# setup 2 to 25 ps below sign-off at every endpoint, while the placement estimate of the clock
+# tree stage reads up to 6 ps above it, and hold up to 8 ps above it (plane_11). A hold margin
+# of 10 ps left 3 ps at sign-off on the first 1.12 GHz layout (plane_12).
+PLANE_CTS_SETUP_MARGIN := 6
+PLANE_SETUP_MARGIN := 0
+PLANE_HOLD_MARGIN := 15
 
 # ROUTING SETTINGS
 # Share of each layer kept back in global routing
@@ -118,10 +122,10 @@ $(PLANE_DIR)/6_stitch.odb: $(call stamp,plane-stitch)
 $(PLANE_DIR)/scan_chains.txt: $(PLANE_DIR)/6_stitch.odb ;
 
 $(call stamp,plane-cts): flow/plane/cts.tcl flow/plane/report_stage.tcl $(PLANE_DIR)/6_stitch.odb
-$(call stamp,plane-cts): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_CLOCK_SKEW)
+$(call stamp,plane-cts): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_CLOCK_SKEW) $(PLANE_CTS_SETUP_MARGIN)
 $(PLANE_DIR)/7_cts.odb: $(call stamp,plane-cts)
 	@echo "layout: partition clock tree"
-	@$(plane_corner_env) CLOCK_SKEW=$(PLANE_CLOCK_SKEW) \
+	@$(plane_corner_env) CLOCK_SKEW=$(PLANE_CLOCK_SKEW) SETUP_MARGIN=$(PLANE_CTS_SETUP_MARGIN) \
 	  INPUT_DB=$(PLANE_DIR)/6_stitch.odb OUTPUT_DB=$@ \
 	  $(call run_layout,flow/plane/cts.tcl,$(PLANE_DIR)/7_cts.log)
 

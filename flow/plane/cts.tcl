@@ -51,7 +51,12 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage "clock tree, before repair"
 repair_design
+# Setup is repaired with scan_en at 0, as the partition's timing views are written, because the
+# top's sign-off reads the partition's minimum period from those views. Hold is repaired with
+# scan_en free, so that the shift paths into the scan inputs are mended too.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_case_analysis [get_ports scan_en]
 # The kit's delay cells are let in for hold repair alone.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -34,6 +34,9 @@ read_spef $::env(OUTPUT_SPEF)
 
 # REPORTS ON EXTRACTED WIRES
 report_stage "final"
+set_case_analysis 0 [get_ports scan_en]
+report_stage "final, scan_en at 0"
+unset_case_analysis [get_ports scan_en]
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout}
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded

@@ -118,7 +118,14 @@ foreach net [$block getNets] {
   lappend candidates [list $net [$box xCenter] [$box yCenter] $arrival]
 }
 
-foreach gate $line_buffer_gates {
+foreach inst $line_buffers gate $line_buffer_gates {
+  # The gate drives the line buffer's clock pin alone, so it is placed beside that pin. The
+  # smallest gate gives a 330 ps edge into the pin's 25 fF at the slow corner, over the 320 ps
+  # limit, so it is swapped for the strongest one of its kind.
+  set sram_pin_box [[$inst findITerm clk] getBBox]
+  $gate setLocation [$sram_pin_box xCenter] [$sram_pin_box yCenter]
+  $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+
   set clock_pin [$gate findITerm CLK]
   set pin_box [$clock_pin getBBox]
   set early {}
