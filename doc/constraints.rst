@@ -6,6 +6,13 @@ Each level has one constraint file, ``constraints/merge_plane.sdc`` and
 the environment) and defaults to ``func``. Times are in ps and loads in fF, as the ASAP7
 libraries give them. The files are arranged by clock and then by interface.
 
+The block has two speed grades, 1.06 GHz and 1.12 GHz, signed off on one layout. Each file reads
+the grade's functional period of ``clk_core`` from ``CLK_CORE_PERIOD`` (943 or 892 ps, a Tcl
+variable or the environment) and stops without it. The period, and the partition's port budgets
+derived from it, are the only difference between the grades. The layout is built and repaired
+at 892 ps (``CLK_CORE_PERIOD`` in the ``Makefile``), and each sign-off configuration sets its
+grade's period for each mode.
+
 Clocks and modes
 ----------------
 
@@ -17,7 +24,7 @@ Clocks and modes
      - ``clk_isp`` (top only)
      - ``scan_en``
    * - ``func``
-     - 943 ps (1.06 GHz)
+     - 943 ps (1.06 GHz) or 892 ps (1.12 GHz)
      - 1250 ps (800 MHz), asynchronous
      - 0 by case analysis
    * - ``shift``
@@ -86,10 +93,23 @@ and the top's register, and the top's inner side. We estimate the top's wire at 
 The longest such wire runs from the ingress strip on the west edge to the feed pins of planes
 2 and 3, about 200 um on M6 and M7 with two repeaters. Each side gets half of what is left:
 
-* inner side of the partition: (T - w) / 2 = (943 - 100) / 2 = 421.5 ps
-* delay outside the partition pin, as its input or output delay: T - 421.5 = 521.5 ps
+.. list-table::
+   :header-rows: 1
 
-The same 521.5 ps applies to every input and output of the partition in ``func``, including the
+   * - Grade
+     - ``T``
+     - Partition's inner side, (T - w) / 2
+     - Outside the pin (input or output delay), T - (T - w) / 2
+   * - 1.06 GHz
+     - 943 ps
+     - 421.5 ps
+     - 521.5 ps
+   * - 1.12 GHz
+     - 892 ps
+     - 396 ps
+     - 496 ps
+
+The same delay applies to every input and output of the partition in ``func``, including the
 synchronized reset, which the top drives from a register. In ``shift`` every port has 3000 ps,
 as at the top. The partition's sign-off configuration holds these budgets as its own limits.
 
@@ -108,7 +128,7 @@ path that cuts setup.
    * - ``set_case_analysis 0 scan_en`` (``func``), ``1`` (``shift``)
      - scan enable
      - Each mode holds scan at its state. The two modes together time both values.
-   * - ``set_max_delay 900 -ignore_clock_latency`` and ``set_false_path -hold``
+   * - ``set_max_delay 850 -ignore_clock_latency`` and ``set_false_path -hold``
      - from ``rst_core_n`` and ``rst_isp_n``
      - Asynchronous reset pins. They reach only the reset synchronizers, whose clear and set
        need a bounded delay for recovery and no hold check against either clock.
@@ -126,4 +146,16 @@ path that cuts setup.
      - A word is read only after the synchronized write pointer has passed it, two ``clk_isp``
        cycles after it was written.
 
-The bound of 900 ps is the specification's longest allowed ``set_max_delay``.
+The bound of 850 ps is the same in both grades. It is the longest ``set_max_delay`` that the
+1.12 GHz grade's specification allows, and below the 900 ps of the 1.06 GHz grade.
+
+Budgets at 892 ps
+-----------------
+
+At 1.12 GHz a register-to-register path has 892 - 30 = 862 ps after the setup uncertainty,
+against 913 ps at 1.06 GHz, so every path that closed with less than 51 ps at 943 ps must be
+made faster. The top's port budgets do not change, so an ingress input has 892 - 400 - 30 =
+462 ps to its first register and ``ingress_tready`` has 892 - 450 - 30 = 412 ps from its
+register, each counted from the registers' mean clock arrival. The egress ports are on
+``clk_isp``, which stays at 1250 ps. The crossing bounds of 850 ps stay below one period of
+``clk_core`` at either grade.

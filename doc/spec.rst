@@ -8,7 +8,8 @@ aligned raw frames in the frequency domain. Each frame's tile is windowed and tr
 running sum of weighted spectrum and a running sum of weight. After the last frame the sums
 are divided and transformed back, and the tiles are overlap-added into the output stripe.
 
-The design is built in ASAP7 at 1.06 GHz. The four Bayer planes are independent and run in
+The design is built in ASAP7 in two speed grades, 1.06 GHz and 1.12 GHz, which are signed off
+on one layout of each level: a layout closed at 1.12 GHz also meets 1.06 GHz. The four Bayer planes are independent and run in
 lock-step, so one hardened partition is placed four times under a top level that owns the
 ingress, the overlap-add line buffers and the egress. The ports, the stream formats and the
 reset behaviour are specified in ``doc/interface.rst``. The reference model
@@ -42,7 +43,7 @@ Levels, clocks and modes
      - Frequency
      - Drives
    * - ``clk_core``
-     - 1.06 GHz (0.943 ns)
+     - 1.06 GHz (0.943 ns) or 1.12 GHz (0.892 ns), by speed grade
      - all partition logic, ingress, overlap-add, egress packer, write side of the egress FIFO
    * - ``clk_isp``
      - 800 MHz (1.25 ns), asynchronous to ``clk_core``
@@ -769,17 +770,20 @@ Clocking and timing
 -------------------
 
 ``clk_core`` enters on the west edge and is balanced to the top's own registers, the line
-buffers' clock gates and the clock pins of the four partitions, each of which has its own tree. ``clk_isp``
-also enters on the west edge and runs only to the read side of the egress FIFO and its reset
-synchronizer at the south end of the overlap-add channel.
+buffers' clock gates and the clock pins of the four partitions, each of which has its own
+tree. ``clk_isp`` also enters on the west edge and runs only to the read side of the egress
+FIFO and its reset synchronizer at the south end of the overlap-add channel.
 
 The only crossings are the egress FIFO's Gray pointers and the reset indications between the
 domains, all through two-flop synchronizers. These paths and the asynchronous reset pins are
-bounded by a maximum delay of 0.9 ns in place of a false path. The exceptions and their
+bounded by a maximum delay of 0.85 ns in place of a false path. The exceptions and their
 reasons are listed in ``doc/constraints.rst``.
 
 Timing is closed at SS (0.63 V, 100 C) with 30 ps setup and 8 ps hold uncertainty and 5% OCV
-on cells and nets, 10% on the SRAMs. Hold is closed at FF. The paths we expect to bind:
+on cells and nets, 10% on the SRAMs, at both grades. Hold is closed at FF. The grades differ in
+the period of ``clk_core`` alone, and every other target, the port budgets of the top and the
+scan shift rate among them, is the same for both. The budgets at 892 ps are derived in
+``doc/constraints.rst``. The paths we expect to bind:
 
 - The accumulator read cycle (SRAM clock to output, exponent compare, select register).
 - The accumulator write-back cycle (aligning shift, add and write data into the SRAM with its
