@@ -102,7 +102,7 @@ $(TOP_SYNTH): $(call stamp,synth-$(TOP))
 -include flow/plane.mk flow/top.mk
 include flow/checks.mk
 include flow/handoff.mk
-SIGNOFF_CHECKS += check-scan check-xprop check-flat check-targets
+SIGNOFF_CHECKS += check-scan check-xprop check-flat check-targets equiv-final
 PLANE_DIR ?= $(BUILD)/$(PLANE)/layout
 PLANE_PLACED_DEF ?= $(PLANE_DIR)/5_place.def
 PLANE_PLACED_V ?= $(PLANE_DIR)/5_place.v
@@ -113,9 +113,10 @@ PLANE_EQUIV_ARGS = --budget $(EQUIV_BUDGET_S) $(foreach lib,$(PLANE_MACRO_LIBS),
 TOP_EQUIV_ARGS = --budget $(EQUIV_BUDGET_S) --clock clk_core --clock clk_isp --blackbox $(PLANE) \
   $(foreach lib,$(ASAP7)/lib/NLDM/fakeram7_256x256.lib,--lib $(lib))
 
-.PHONY: equiv-synth equiv-place
+.PHONY: equiv-synth equiv-place equiv-final
 equiv-synth: $(BUILD)/equiv/$(PLANE)-synth/passed $(BUILD)/equiv/$(TOP)-synth/passed
 equiv-place: $(BUILD)/equiv/$(PLANE)-place/passed
+equiv-final: $(BUILD)/equiv/$(PLANE)-final/passed
 
 $(call stamp,equiv-$(PLANE)-synth): $(PLANE_SYNTH) $(PLANE_RTL) $(TOOLS_FILES)
 $(call stamp,equiv-$(PLANE)-synth): STAGE_SETTINGS = $(EQUIV_VERSION) $(PLANE_EQUIV_ARGS)
@@ -133,6 +134,16 @@ $(call stamp,equiv-$(PLANE)-place): $(PLANE_PLACED_V) $(PLANE_SYNTH) $(PLANE_RTL
 $(call stamp,equiv-$(PLANE)-place): STAGE_SETTINGS = $(EQUIV_VERSION) $(PLANE_EQUIV_ARGS)
 $(BUILD)/equiv/$(PLANE)-place/passed: $(call stamp,equiv-$(PLANE)-place)
 	$(EQUIV) $(PLANE) $(PLANE_PLACED_V) $(PLANE_SYNTH_DIR)/stages $(PLANE_SYNTH_DIR)/files.f $(@D) $(PLANE_EQUIV_ARGS)
+	touch $@
+
+# The partition's routed netlist, whose multiplier outputs sign-off's own comparison with the
+# RTL leaves partly to random cycles
+PLANE_FINAL_NETLIST = $(BUILD)/$(PLANE)/layout/final.v
+
+$(call stamp,equiv-$(PLANE)-final): $(PLANE_FINAL_NETLIST) $(PLANE_SYNTH) $(PLANE_RTL) $(TOOLS_FILES)
+$(call stamp,equiv-$(PLANE)-final): STAGE_SETTINGS = $(EQUIV_VERSION) $(PLANE_EQUIV_ARGS)
+$(BUILD)/equiv/$(PLANE)-final/passed: $(call stamp,equiv-$(PLANE)-final)
+	$(EQUIV) $(PLANE) $(PLANE_FINAL_NETLIST) $(PLANE_SYNTH_DIR)/stages $(PLANE_SYNTH_DIR)/files.f $(@D) $(PLANE_EQUIV_ARGS)
 	touch $@
 
 # ALIGNMENT REJECT REVISION
@@ -171,6 +182,20 @@ $(REJECT_PLANE_SYNTH): $(call stamp,synth-$(PLANE)-reject)
 .PHONY: synth-reject
 synth-reject: $(REJECT_PLANE_SYNTH)
 
+# The revision's routed partition against its patched RTL, as for the base
+REJECT_PLANE_FINAL_NETLIST = $(BUILD)/$(PLANE)_reject/layout/final.v
+
+$(call stamp,equiv-$(PLANE)-reject-final): $(REJECT_PLANE_FINAL_NETLIST) $(REJECT_PLANE_SYNTH) $(REJECT_SRC)/applied \
+  $(TOOLS_FILES)
+$(call stamp,equiv-$(PLANE)-reject-final): STAGE_SETTINGS = $(EQUIV_VERSION) $(PLANE_EQUIV_ARGS)
+$(BUILD)/equiv/$(PLANE)_reject-final/passed: $(call stamp,equiv-$(PLANE)-reject-final)
+	$(EQUIV) $(PLANE) $(REJECT_PLANE_FINAL_NETLIST) $(REJECT_PLANE_SYNTH_DIR)/stages $(REJECT_PLANE_SYNTH_DIR)/files.f \
+	  $(@D) $(PLANE_EQUIV_ARGS)
+	touch $@
+
+.PHONY: equiv-final-reject
+equiv-final-reject: $(BUILD)/equiv/$(PLANE)_reject-final/passed
+
 # The partition's ECO on the base's routed database, and the top's GDS with it
 include flow/eco.mk
 
@@ -189,9 +214,9 @@ CI = $(BUILD)/ci
 took = echo "$@: $$SECONDS s"
 
 .PHONY: ci ci-bench-plane ci-bench-top ci-bench-plane-reject ci-bench-top-reject ci-place ci-equiv ci-early-plane \
-  ci-early-top ci-targets ci-model
+  ci-early-top ci-fast-design ci-early-plane-fast ci-early-top-fast ci-targets ci-model
 ci: ci-bench-plane ci-bench-top ci-bench-plane-reject ci-bench-top-reject ci-equiv ci-early-plane ci-early-top \
-  ci-targets ci-model
+  ci-fast-design ci-early-plane-fast ci-early-top-fast ci-targets ci-model
 
 ci-bench-plane:
 	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --only lock,design,bench,coverage,mutants --out $(CI)/$(PLANE)-bench; $(took)
@@ -221,6 +246,21 @@ ci-early-top: ci-place
 	SECONDS=0; $(MAKE) --no-print-directory plane-views synth-top PLANE_VIEW_DB=$(PLANE_DIR)/5_place.odb PLANE_VIEW_SPEF= \
 	  && $(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH) --out $(CI)/$(TOP)-early; $(took)
 
+# The 1.12 GHz configurations share the benches, so only their lock and design descriptions are
+# checked, and their constraints on the same placed partition and synthesized top.
+FAST_CONFIGS = $(PLANE)_fast $(TOP)_fast $(PLANE)_fast_reject $(TOP)_fast_reject
+
+ci-fast-design: reject-src
+	SECONDS=0; for config in $(FAST_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design --out $(CI)/$$config-design || exit 1; \
+	done; $(took)
+
+ci-early-plane-fast: ci-place
+	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE)_fast.toml --early $(PLANE_PLACED_DEF) --out $(CI)/$(PLANE)_fast-early; $(took)
+
+ci-early-top-fast: ci-early-top
+	SECONDS=0; $(SIGNOFF) run signoff/$(TOP)_fast.toml --early $(TOP_SYNTH) --out $(CI)/$(TOP)_fast-early; $(took)
+
 ci-targets: ci-place
 	SECONDS=0; $(MAKE) --no-print-directory plane-check; $(took)
 
@@ -231,9 +271,12 @@ ci-model:
 # Outside CI: every level from a clean checkout to GDS, the sign-off command on each, then the
 # project's own checks, which the other makefiles add to SIGNOFF_CHECKS. The reject revision
 # follows the base: its ECO stage on the base's final database, its two configurations and the
-# same checks on it.
-.PHONY: signoff signoff-plane signoff-top signoff-reject-plane signoff-reject-top
-signoff: signoff-top $(SIGNOFF_CHECKS) signoff-reject-top check-reject
+# same checks on it. Each layout is signed off at both speed grades, by the 1.06 GHz
+# configuration and the 1.12 GHz one (_fast), which can run side by side (make -j 2).
+.PHONY: signoff signoff-plane signoff-top signoff-reject-plane signoff-reject-top signoff-plane-fast \
+  signoff-top-fast signoff-reject-plane-fast signoff-reject-top-fast
+signoff: signoff-top signoff-top-fast $(SIGNOFF_CHECKS) signoff-reject-top signoff-reject-top-fast check-reject \
+  equiv-final-reject
 
 # --record after a change that moves the recorded figures, --release for a release
 SIGNOFF_FLAGS ?=
@@ -241,18 +284,33 @@ SIGNOFF_FLAGS ?=
 signoff-plane: plane-final
 	$(SIGNOFF) run signoff/$(PLANE).toml $(SIGNOFF_FLAGS)
 
-# The feed points are committed for the sign-off configuration and must equal the ones just
+signoff-plane-fast: plane-final
+	$(SIGNOFF) run signoff/$(PLANE)_fast.toml $(SIGNOFF_FLAGS)
+
+# The feed points are committed for the sign-off configurations and must equal the ones just
 # written from the routed top.
+check_sources = cmp $(BUILD)/$(TOP)/layout/power_sources.toml signoff/$(TOP).sources.toml \
+  || { echo "signoff/$(TOP).sources.toml differs from the routed top's feed points: copy it over"; exit 1; }
+
 signoff-top: signoff-plane top-final
-	cmp $(BUILD)/$(TOP)/layout/power_sources.toml signoff/$(TOP).sources.toml \
-	  || { echo "signoff/$(TOP).sources.toml differs from the routed top's feed points: copy it over"; exit 1; }
+	$(check_sources)
 	$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
-signoff-reject-plane: signoff-top $(SIGNOFF_CHECKS) reject-plane-final
+signoff-top-fast: signoff-plane-fast top-final
+	$(check_sources)
+	$(SIGNOFF) run signoff/$(TOP)_fast.toml $(SIGNOFF_FLAGS)
+
+signoff-reject-plane: signoff-top signoff-top-fast $(SIGNOFF_CHECKS) reject-plane-final
 	$(SIGNOFF) run signoff/$(PLANE)_reject.toml $(SIGNOFF_FLAGS)
+
+signoff-reject-plane-fast: signoff-top signoff-top-fast $(SIGNOFF_CHECKS) reject-plane-final
+	$(SIGNOFF) run signoff/$(PLANE)_fast_reject.toml $(SIGNOFF_FLAGS)
 
 signoff-reject-top: signoff-reject-plane reject-top-final
 	$(SIGNOFF) run signoff/$(TOP)_reject.toml $(SIGNOFF_FLAGS)
+
+signoff-reject-top-fast: signoff-reject-plane-fast reject-top-final
+	$(SIGNOFF) run signoff/$(TOP)_fast_reject.toml $(SIGNOFF_FLAGS)
 
 .PHONY: clean
 clean:

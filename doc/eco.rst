@@ -116,13 +116,16 @@ Sign-off
 --------
 
 ``signoff/merge_plane_reject.toml`` and ``signoff/merge_engine_reject.toml`` include the
-base's locked limits and repeat the base configurations' other entries.
+base's locked limits and repeat the base configurations' other entries. Their 1.12 GHz
+counterparts, ``signoff/merge_plane_fast_reject.toml`` and
+``signoff/merge_engine_fast_reject.toml``, differ from them in the grade's limits, period and
+port budgets only, and judge the same layouts.
 
 - The partition's ``[frozen]`` table starts from the base's final DEF and keeps ports, pins,
   pin order, outline and the clock tree, with the three new flops as its exceptions. Two
   goals bound the change: ``cells_changed``, a formula goal for ``cells_added +
-  cells_resized``, at most 200, and ``cells_moved`` at most 309, which is 1% of the base's
-  30,934 placed cells. The sign-off command measures both, so the project's targets check
+  cells_resized``, at most 200, and ``cells_moved`` at most 320, which is 1% of the base's
+  32,007 placed cells. The sign-off command measures both, so the project's targets check
   does not repeat them.
 - The top's layout is the base top's final DEF itself, and only its GDS is merged again with
   the reject partition's. Its partition macro names the reject partition's views, GDS and

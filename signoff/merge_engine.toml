@@ -42,6 +42,7 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "merge_plane"
+report = "build/signoff/merge_plane/report.json"
 lef = "build/merge_plane/layout/views/merge_plane.lef"
 gds = "build/merge_plane/layout/final.gds"
 lib = { slow = "build/merge_plane/layout/views/merge_plane_ss.lib", typical = "build/merge_plane/layout/views/merge_plane_tt.lib", fast = "build/merge_plane/layout/views/merge_plane_ff.lib" }

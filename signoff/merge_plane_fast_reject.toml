@@ -16,7 +16,7 @@ except = ["u_sequencer.current_reject$_SDFFE_PP0P_", "u_sequencer.previous_rejec
 reason = "the three flops that carry the reject flag are new sinks, each on an existing leaf net of the tree that clocks its neighbours"
 
 # CHANGE
-# At most 200 cells added or resized, and at most 1% of the base's 30,934 placed cells moved
+# At most 200 cells added or resized, and at most 1% of the base's 32,007 placed cells moved
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized"
@@ -24,7 +24,7 @@ max = 200
 
 [[goal]]
 figure = "cells_moved"
-max = 309
+max = 320
 
 # MODES
 [[mode]]
