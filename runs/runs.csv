@@ -31,3 +31,4 @@ release_01,merge_engine,b7ec72b,whole sign-off from a clean checkout (PASS; --re
 release_01,merge_plane_reject,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.4,0,+8.6,0,0,4759,30952,release_01_clean_checkout.rst
 release_01,merge_engine_reject,b7ec72b,whole sign-off from a clean checkout (PASS; --release PASS),+35.0,0,+8.8,0,0,4498,28184,release_01_clean_checkout.rst
 plane_11,merge_plane,70a8a10,timer correlation on the release 1.0 final database (no new layout),+9.1 hand-off check / +22.5 final stage / +35.4 sign-off,0,+8.6,,,,30911,plane_11_timer_correlation.rst
+plane_12,merge_plane,53492c6,whole sign-off at both grades (PASS),+24.9 (892 ps) / +75.9 (943 ps),0,+3.0,0,0,4834,32007,plane_12_fast_grade_layout.rst

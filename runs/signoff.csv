@@ -1,19 +1,34 @@
 name,figure,value
 merge_engine,bench_cycles,42239
 merge_engine,bench_tile_cycles,2304
-merge_engine,cell_area_um2,4498.15
-merge_engine,core_area_um2,95869.6
-merge_engine,die_area_um2,97213.2
+merge_engine,cell_area_um2,4475.42
+merge_engine,core_area_um2,96108.5
+merge_engine,die_area_um2,97453.7
 merge_engine,excepted_endpoints,304
 merge_engine,exceptions,14
-merge_engine,hold_slack_ns,0.008773
-merge_engine,max_delays_ns,0.9
+merge_engine,hold_slack_ns,0.011291
+merge_engine,max_delays_ns,0.85
 merge_engine,period_ns,0.943
-merge_engine,power_mw,239.841
-merge_engine,setup_slack_ns,0.035028
-merge_engine,synth_cells,17988
-merge_engine,timed_endpoints,29426
-merge_engine,wire_length_um,282718
+merge_engine,power_mw,223.353
+merge_engine,setup_slack_ns,0.122606
+merge_engine,synth_cells,17963
+merge_engine,timed_endpoints,29434
+merge_engine,wire_length_um,246384
+merge_engine_fast,bench_cycles,42242
+merge_engine_fast,bench_tile_cycles,2304
+merge_engine_fast,cell_area_um2,4475.42
+merge_engine_fast,core_area_um2,96108.5
+merge_engine_fast,die_area_um2,97453.7
+merge_engine_fast,excepted_endpoints,304
+merge_engine_fast,exceptions,14
+merge_engine_fast,hold_slack_ns,0.011291
+merge_engine_fast,max_delays_ns,0.85
+merge_engine_fast,period_ns,0.892
+merge_engine_fast,power_mw,223.497
+merge_engine_fast,setup_slack_ns,0.078411
+merge_engine_fast,synth_cells,17963
+merge_engine_fast,timed_endpoints,29434
+merge_engine_fast,wire_length_um,246384
 merge_engine_reject,bench_cycles,42239
 merge_engine_reject,bench_tile_cycles,2304
 merge_engine_reject,cell_area_um2,4498.15
@@ -31,18 +46,47 @@ merge_engine_reject,timed_endpoints,29426
 merge_engine_reject,wire_length_um,282718
 merge_plane,bench_cycles,42239
 merge_plane,bench_tile_cycles,2304
-merge_plane,cell_area_um2,4752.69
-merge_plane,core_area_um2,13481.1
-merge_plane,die_area_um2,13996.1
+merge_plane,cell_area_um2,4834.12
+merge_plane,core_area_um2,13522.3
+merge_plane,die_area_um2,14038
 merge_plane,excepted_endpoints,0
 merge_plane,exceptions,2
-merge_plane,hold_slack_ns,0.008579
+merge_plane,hold_slack_ns,0.002958
 merge_plane,period_ns,0.943
-merge_plane,power_mw,50.2626
-merge_plane,setup_slack_ns,0.035411
-merge_plane,synth_cells,29067
-merge_plane,timed_endpoints,22144
-merge_plane,wire_length_um,157180
+merge_plane,power_mw,47.1455
+merge_plane,setup_slack_ns,0.07587
+merge_plane,synth_cells,29307
+merge_plane,timed_endpoints,22156
+merge_plane,wire_length_um,158881
+merge_plane_fast,bench_cycles,42242
+merge_plane_fast,bench_tile_cycles,2304
+merge_plane_fast,cell_area_um2,4834.12
+merge_plane_fast,core_area_um2,13522.3
+merge_plane_fast,die_area_um2,14038
+merge_plane_fast,excepted_endpoints,0
+merge_plane_fast,exceptions,2
+merge_plane_fast,hold_slack_ns,0.002958
+merge_plane_fast,period_ns,0.892
+merge_plane_fast,power_mw,48.9918
+merge_plane_fast,setup_slack_ns,0.02487
+merge_plane_fast,synth_cells,29307
+merge_plane_fast,timed_endpoints,22156
+merge_plane_fast,wire_length_um,158881
+merge_plane_fast_reject,bench_cycles,42242
+merge_plane_fast_reject,bench_tile_cycles,2304
+merge_plane_fast_reject,cell_area_um2,4835.73
+merge_plane_fast_reject,cells_changed,104
+merge_plane_fast_reject,core_area_um2,13522.3
+merge_plane_fast_reject,die_area_um2,14038
+merge_plane_fast_reject,excepted_endpoints,0
+merge_plane_fast_reject,exceptions,2
+merge_plane_fast_reject,hold_slack_ns,0.002179
+merge_plane_fast_reject,period_ns,0.892
+merge_plane_fast_reject,power_mw,49.0236
+merge_plane_fast_reject,setup_slack_ns,0.02487
+merge_plane_fast_reject,synth_cells,29610
+merge_plane_fast_reject,timed_endpoints,22168
+merge_plane_fast_reject,wire_length_um,159659
 merge_plane_reject,bench_cycles,42239
 merge_plane_reject,bench_tile_cycles,2304
 merge_plane_reject,cell_area_um2,4758.69
