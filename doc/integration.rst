@@ -401,6 +401,7 @@ reject revision.
 - The check fails when a session does not finish, a report or figure is missing, the SPEF
   reader warns, a net with loads has no parasitics, or an endpoint is unconstrained.
 - The layout tool times the same inputs beside it as the flow's estimate. Its figures are
-  printed next to sign-off's timer's and do not count. It reads some AND-OR cells about 10 ps
-  slower (``runs/top_09_flat_timing_gap.rst``). ``make check-flat-estimate`` runs it alone,
+  printed next to sign-off's timer's and do not count. With ``scan_en`` held by case analysis
+  it reads some AND-OR cells about 10 ps slower (``runs/top_09_flat_timing_gap.rst``,
+  ``runs/plane_11_timer_correlation.rst``). ``make check-flat-estimate`` runs it alone,
   and ``make check-flat-placed`` times the placed databases with estimated wires in it.
