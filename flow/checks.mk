@@ -38,6 +38,8 @@ PLANE_CHAINS ?= $(PLANE_LAYOUT)/scan_chains.txt
 TOP_CHAINS ?= $(TOP_LAYOUT)/scan_chains.txt
 PLANE_SIGNOFF_OUT = $(BUILD)/signoff/$(PLANE_NAME)
 TOP_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP_NAME)
+PLANE_FAST_SIGNOFF_OUT = $(BUILD)/signoff/$(PLANE)_fast$(revision_suffix)
+TOP_FAST_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)_fast$(revision_suffix)
 
 # SCAN SHIFT
 # Every chain of each level is shifted in its final netlist. The top's chains run through the
@@ -149,6 +151,9 @@ check-targets:
 	python3 flow/checks/targets.py ir_drop --total $(IR_DROP_TOTAL_PCT) \
 	  --level $(PLANE)=$(PLANE_SIGNOFF_OUT)/report.json:signoff/$(PLANE).limits.toml \
 	  --level $(TOP)=$(TOP_SIGNOFF_OUT)/report.json:signoff/$(TOP).limits.toml || missed=1; \
+	python3 flow/checks/targets.py ir_drop --total $(IR_DROP_TOTAL_PCT) \
+	  --level $(PLANE)_fast=$(PLANE_FAST_SIGNOFF_OUT)/report.json:signoff/$(PLANE)_fast.limits.toml \
+	  --level $(TOP)_fast=$(TOP_FAST_SIGNOFF_OUT)/report.json:signoff/$(TOP)_fast.limits.toml || missed=1; \
 	exit $$missed
 
 check-targets-placed:
