@@ -169,6 +169,7 @@ $(PLANE_DIR)/final.def $(PLANE_DIR)/final.v $(PLANE_DIR)/final.spef: $(PLANE_DIR
 PLANE_CELL_GDS := $(foreach vt,$(ASAP7_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(PLANE_DIR)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --reference-dir $(PLANE_DIR) --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(PLANE_MACRO_LEFS)
 

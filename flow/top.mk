@@ -184,6 +184,7 @@ TOP_CELL_GDS := $(foreach vt,$(ASAP7_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_22012
 TOP_PLANE_GDS := $(PLANE_DIR)/final.gds
 
 $(TOP_DIR)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt $(PLANE_DIR)/views/merge_plane.lef
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --reference-dir $(TOP_DIR) --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(TOP_MACRO_LEFS)
 
