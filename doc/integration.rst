@@ -228,9 +228,10 @@ The functional and shift models of a level have the same arcs at every port. The
 flop checks both its data and its scan input whatever its scan enable is, so holding
 ``scan_en`` at 0 or 1 takes no check away, and every port is registered next to its pin. The
 functional models therefore time ``scan_in`` and ``scan_out`` too, and the shift models time
-the data ports too. The two modes differ only on the clock pins. On the release 1.0 layout the
-partition's minimum period of ``clk_core`` at ``ss`` is 933.9 ps in ``func`` and 920.5 ps in
-``shift``, and the pulse widths and clock tree paths of either level differ by 0.4 ps at most.
+the data ports too. The two modes differ only on the clock pins: the pulse widths of both
+levels, and the clock tree paths and minimum period of the top. On the 1.12 GHz layout the
+partition's minimum period of ``clk_core`` at ``ss`` is 874.6 ps in both modes, and the top's
+is 825.2 ps in ``func``.
 
 Some ports have no arc in either mode:
 
@@ -311,10 +312,9 @@ Checks
 
 Each check was seen to fail once on a broken input, as listed in the commits that added it.
 
-We ran ``make handoff`` on commit 25ea1f7 with the ``HANDOFF_*`` variables pointed at a copy
-of the release 1.0 layouts, which were closed at 0.943 ns. Every check passed on both
-revisions. On the base revision both SDCs of each level, mode and grade time the final
-database alike:
+We ran ``make handoff`` on the layouts of runs ``plane_12`` and ``top_14``, which were closed
+at 0.892 ns. Every check passed on both revisions. On the base revision both SDCs of each
+level, mode and grade time the final database alike:
 
 .. list-table::
    :header-rows: 1
@@ -325,40 +325,39 @@ database alike:
      - Worst hold slack, project / hand-off SDC
    * - ``merge_plane``
      - ``func_943``
-     - +9.146 / +9.146 ps
-     - +8.561 / +8.561 ps
+     - +68.378 / +68.378 ps
+     - +4.812 / +4.812 ps
    * - ``merge_plane``
      - ``func_892``
-     - -41.854 / -41.854 ps
-     - +8.561 / +8.561 ps
+     - +17.378 / +17.378 ps
+     - +4.812 / +4.812 ps
    * - ``merge_plane``
      - ``shift``
-     - +6773.202 / +6773.202 ps
-     - +8.561 / +8.561 ps
+     - +6698.865 / +6698.865 ps
+     - +4.812 / +4.812 ps
    * - ``merge_engine``
      - ``func_943``
-     - +28.763 / +28.763 ps
-     - +9.917 / +9.917 ps
+     - +104.240 / +104.240 ps
+     - +11.153 / +11.153 ps
    * - ``merge_engine``
      - ``func_892``
-     - -22.237 / -22.237 ps
-     - +9.917 / +9.917 ps
+     - +53.240 / +53.240 ps
+     - +11.153 / +11.153 ps
    * - ``merge_engine``
      - ``shift``
-     - +271.449 / +271.449 ps
-     - +9.917 / +9.917 ps
+     - +370.940 / +370.940 ps
+     - +11.153 / +11.153 ps
 
-The 0.892 ns rows are negative because that layout was closed at 0.943 ns. The models agree,
-with a minimum period of ``clk_core`` at ``ss`` of 933.854 ps in the partition's model and
-914.237 ps in the top's. The top's shift slack is 50 ps below release 1.0's +321.449 ps
-because the constraints now bound the crossings and reset inputs at 850 ps, down from 900 ps.
+The reject revision gives the same setup figures within 0.2 ps and a partition hold slack of
++3.477 ps. The models agree, with a minimum period of ``clk_core`` at ``ss`` of 874.622 ps in
+the partition's model and 825.239 ps in the top's, below both grades' periods.
 
 These figures come from the layout tool's timer on the final stage's extraction. Sign-off
-extracts again with its own rules and reads +35.4 ps (partition) and +35.0 ps (top) of setup
-slack in ``func`` at SS and 0.943 ns. The partition's +9.1 ps is a path in the row engine
-(``u_row.b_cos[4]`` to ``u_row.product_im_low[28]``). With ``scan_en`` left free, as in the
-final stage's own report, the partition's worst setup slack is +22.5 ps. We have not traced
-either difference.
+extracts again with its own rules and reads, at 0.892 ns, +24.9 ps (partition) and +78.4 ps
+(top) of setup slack in ``func`` at SS, and +3.0 ps and +11.3 ps of hold at FF. The partition's
+gap in setup comes from the layout tool's extraction and from its slower OR-AND cells, which
+``runs/plane_11_timer_correlation.rst`` traces on release 1.0's layout. Hold goes the other
+way: the layout tool's +4.8 ps in the partition is 1.8 ps above sign-off's figure.
 
 The reject revision
 ~~~~~~~~~~~~~~~~~~~
