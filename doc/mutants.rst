@@ -2,71 +2,106 @@ Mutants that survive
 ====================
 
 The sign-off mutant check changes one bit of the RTL at a time and runs the benches on the
-result. It runs in two configurations:
+result. The draw depends on the RTL text and the benches only, so the two speed grades'
+configurations of a level draw the same mutants. The check runs in these configurations:
 
-- ``signoff/merge_plane.toml`` mutates the partition. The four planes share the module, so all
-  four carry the mutant. Two benches run: the top-level testbench (``tb/merge_engine_tb.sv``),
-  in which the top's RTL around the planes keeps its assertions, and the partition's own bench
-  (``tb/units/merge_plane_tb.sv``, runs ``stream`` and ``reset``), which drives one
-  ``merge_plane`` at its pins.
-- ``signoff/merge_engine.toml`` mutates the whole top with the partitions inside it, flattened
-  into one module. A mutant in partition logic then lands in one plane only (``u_plane2`` for
-  every survivor of the current draw). Only the top-level testbench runs here.
+- ``signoff/merge_plane.toml`` and ``signoff/merge_plane_fast.toml`` mutate the partition. The
+  four planes share the module, so all four carry the mutant. Two benches run: the top-level
+  testbench (``tb/merge_engine_tb.sv``), in which the top's RTL around the planes keeps its
+  assertions, and the partition's own bench (``tb/units/merge_plane_tb.sv``, runs ``stream``
+  and ``reset``), which drives one ``merge_plane`` at its pins.
+- ``signoff/merge_engine.toml`` and ``signoff/merge_engine_fast.toml`` mutate the whole top
+  with the partitions inside it, flattened into one module. A mutant in partition logic then
+  lands in one plane only (``u_plane2`` for every survivor of the current draw). Only the
+  top-level testbench runs here.
+- The ``_reject`` configurations do the same for the alignment reject revision.
 
 The mutated level is read without its assertions. The top-level testbench catches a mutant by
 what it sees at the top's ports: the egress beats against the reference model, the
 AXI4-Stream and reset rules with the release of the core reset edge by edge, and the
 watchdog. The sign-off does not let a bench reach inside the design, so the rules of the
 partition's pins are checked by the partition bench alone, and only in the partition
-configuration. A survivor is answered with a better test wherever the specification defines
-some behaviour that shows it, and the RTL is not changed to remove one.
+configurations.
 
-The figures below come from ``signoff run CONFIG --only lock,design,bench,coverage,mutants``
-on commit 8a5ff73 (before) and a5d495a (after), with the draw that the configuration fixes, so
-the mutant numbers are the same in both. The check passes at both levels in both.
+The testbench (``tb/``, ``tests/cases/`` and ``eco/reject_tb.patch``) is locked for release
+1.1, so no survivor of the current draws has a new test. A new case beside the locked ones
+would not catch one either, because no survivor changes the top's ports for any input, and
+only mutant 25 of the top's draw changes a partition's pins. Each survivor is listed below
+with the reason that no bench run catches it and with what a test would need to see. The RTL
+is not changed to remove a survivor.
+
+
+Current draws
+-------------
+
+The figures come from the mutant check in the whole sign-off runs of the 1.12 GHz layouts,
+``plane_12`` for the partition and ``top_14`` for the top. Their RTL and benches are those of
+commit f3c219f, which gated the SRAM clocks, and no later commit changes them. We compared
+each configuration's ``mutants/mutants.csv`` with that of the other grade. The partition's
+tables are identical. The top's tables have the same mutants, changes and verdicts row for
+row, and differ only in the run that is named as failing first (``isp_reset`` at 1.06 GHz,
+``random_stalls`` with seed 1 at 1.12 GHz). Both checks pass at both levels, and coverage is
+100% of lines and branches in all four reports.
 
 .. list-table::
    :header-rows: 1
 
-   * - Configuration
-     - Commit
+   * - Configurations
      - All mutants caught
      - Control mutants caught
      - Survivors
-   * - ``merge_plane``
-     - 8a5ff73
-     - 26 of 30 (86.7%), one more proved equivalent
-     - 17 of 20 (85%)
-     - 3, 9, 13, 23, 96, 100, 103
-   * - ``merge_plane``
-     - a5d495a
-     - 27 of 30 (90%), one more proved equivalent
+     - Not counted
+   * - ``merge_plane``, ``merge_plane_fast``
+     - 27 of 30 (90%)
      - 18 of 20 (90%)
-     - 3, 9, 23, 96, 103
-   * - ``merge_engine``
-     - 8a5ff73
+     - 3, 8, 23, 96, 104
+     - 11 proved equivalent, 12 set aside
+   * - ``merge_engine``, ``merge_engine_fast``
      - 27 of 30 (90%)
      - 20 of 20 (100%)
      - 6, 8, 25
-   * - ``merge_engine``
-     - a5d495a
-     - 27 of 30 (90%)
-     - 20 of 20 (100%)
-     - 6, 8, 25
+     - none
 
-Coverage stays at 100% of lines and branches at both levels. With the top-level release
-check alone (commit ab61e72) the partition configuration caught 27 of 30 and 17 of 20, and
-mutant 100 still survived.
+The scores are those of release 1.0. Gating the SRAM clocks changed the text of the three
+SRAM wrappers, and with it the partition's draw. Mutants 9 and 103 of the draw before the
+gates (commit a5d495a, whose RTL and benches release 1.0 kept) are now 8 and 104, with the
+same changes, and 12 is new. The top's survivors keep their numbers and changes.
+
+
+SRAM clock gates
+----------------
+
+Each SRAM wrapper now runs the macro's clock only in cycles with a read or write request
+(Design review, row G2). The macro then keeps its last word on ``rd_data`` through idle
+cycles, where the kit's model drove X after an idle edge. The design uses read data only in
+the cycle after the read (Burst merge engine, section Holding registers). A fault that reads
+``rd_data`` later, such as a holding register enable stuck at 1, would now get the right word
+from the held output and pass every bench run. No mutant of that kind is in the current
+draws.
+
+Three mutants of the partition's draw act on the gated clocks:
+
+- 12 holds sum bank 1's clock gate open, so the bank is clocked in every cycle and its read
+  data goes to X after each idle edge, as before the gates. The holding register takes the
+  read word on the edge that ends the cycle after the read, which is the same edge on which
+  the output goes unknown, and nothing reads ``rd_data`` later. The sign-off sets it aside
+  without proof as a change to a RAM's pins while idle, and draws another mutant in its place.
+- 8 and 104 add write requests in stalled cycles, so the bank is now also clocked during a
+  stall and its ``rd_data`` changes to the old word at the write address. Their reasons below
+  cover this.
 
 
 Caught by the reset and pin rules
 ---------------------------------
 
-``doc/interface.rst`` now gives the release of the core reset edge by edge, at the top's ports
-and at the partition's ``rst_core_n`` pin, and says that ``merged_tile_start`` and
-``merged_last_tile`` are 0 whenever ``merged_valid`` is 0. The counts were read from traces of
-the unmutated design in every core reset of the ``core_reset`` and ``reset_phases`` runs and
-at power-up, and the marks were counted in all eleven runs.
+The interface gives the release of the core reset edge by edge, at the top's ports and at the
+partition's ``rst_core_n`` pin, and holds ``merged_tile_start`` and ``merged_last_tile`` at 0
+whenever ``merged_valid`` is 0 (Burst merge engine interface, sections Partition ports and
+Release of the core reset). The counts were read from traces of the unmutated design in
+every core reset of the ``core_reset`` and ``reset_phases`` runs and at power-up, and the
+marks were counted in all eleven runs. Two mutants that survived before these checks
+(commit 8a5ff73, when the partition caught 26 of 30 and 17 of 20) are in the current draw as
+13 and 101, and both are caught.
 
 .. list-table::
    :header-rows: 1
@@ -82,99 +117,146 @@ at power-up, and the marks were counted in all eleven runs.
        early and the decoder's copy of ``feed_ready`` is 1 from edge 6, so ``ingress_tready``
        is 1 at edge 7 of the release instead of 0. The partition bench also catches it, since
        ``feed_ready`` is 1 at edge 3 of its own count instead of edge 4.
-   * - 100
+   * - 101
      - ``plane_sequencer.sv:362``, ``merged_tile_start`` raised at slot 0 of every pass
        instead of inverse passes only.
-     - The partition bench, whose check of the marks without ``merged_valid`` fires in the
-       first forward pass. The top reads the mark only with ``merged_valid``, so the
-       top-level testbench cannot see it.
+     - The partition bench (the table names its run ``reset``), whose check of the marks
+       without ``merged_valid`` fires in the first forward pass. The top reads the mark only
+       with ``merged_valid``, so the top-level testbench cannot see it.
 
-Each new check was also seen to fail on a mutant applied by hand to a copy of the RTL outside
-the repository, in Verilator and in the four-state simulator:
+Each of these checks was also seen to fail on a mutant applied by hand to a copy of the RTL
+outside the repository, in Verilator and in the four-state simulator, before the SRAM clock
+gates:
 
 - the top-level release check on mutant 13 (``ingress_tready`` 1 at edge 7), on the top's own
   synchronizer with stage 2 on the falling edge (1 at edge 2), and on ``ingress_tready`` gated
   by the later reset register (0 at edge 3),
 - the partition's ``feed_ready`` count on mutant 13 and on stage 1 on the falling edge (1 at
   edge 3),
-- the marks check on mutant 100 (``merged_tile_start``) and on ``merged_last_tile`` taken
+- the marks check on mutant 101 (``merged_tile_start``) and on ``merged_last_tile`` taken
   without the pipeline enable (1 during a stall of the last tile's inverse pass).
 
 
-Partition configuration
------------------------
+Partition configurations
+------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 60
+   :widths: 5 25 45 25
 
    * - #
      - Change
-     - Why no test can catch it
+     - Why no bench run catches it
+     - What a test would need to see
    * - 3
      - ``plane_sequencer.sv:340``, bit 0 of ``row_tag.kind`` stuck at 1, so
-       ``row_forward`` is also high in idle passes.
-     - The row engine then transforms the window output in idle passes. Those results are
-       never written to a transpose bank, because ``t_write`` is low for the idle tag at
-       the matching slot, and the engine's groups of 16 share no state with the next pass.
-   * - 9
+       ``row_forward`` is also high in idle and wait passes.
+     - The row engine then transforms the window output in those passes instead of zeros.
+       Its output reaches the transpose write point L_ROW (24) enabled cycles later, in the
+       same pass, where ``t_write`` is low for the idle tag, so neither bank is written. The
+       engine's groups of 16 share no state, so the next pass comes out unchanged.
+     - The write data on the transpose banks' pins while no write is requested. No port or
+       partition pin changes for any input.
+   * - 8
      - ``plane_transpose.sv:22``, transpose bank 0 written in every cycle in which
        ``write_bank`` is 0, whether or not the pipeline advances or the pass writes.
-     - A stalled cycle repeats the address and data that the next enabled cycle writes. An
-       idle pass of even parity fills bank 0 with unused data, and the next even forward or
-       inverse pass writes all 256 words again before the column engine reads them, since
-       the read and write parities always differ.
+     - The write address and data hold while ``advance`` is low, so a stalled cycle writes
+       the word that the next enabled cycle writes. An idle pass of even parity fills bank 0
+       with unused words, and the next even forward or inverse pass writes all 256 again
+       before the column engine reads them. The read point is one pass behind the write
+       point and the parity changes every pass, so bank 0 is never read while it is the
+       write bank. The only exception is after a reset, when both points are idle until the
+       first pass arrives. The extra writes also clock the bank in stalled cycles, which
+       changes its ``rd_data``. Only after a pass's last read of bank 0 can that word still be
+       wanted, and the holding register takes it on the same edge. After a stall the column
+       read register takes the holding register, not ``rd_data``.
+     - A check inside the partition that a transpose bank is written only in enabled cycles
+       of a writing pass.
    * - 23
      - ``plane_accumulator.sv:144``, ``compare_bank[0]`` loses its reset.
-     - The register is loaded at the first enabled cycle after a reset. The word it selects
-       in that cycle reaches only the add point, whose write, tail and divide controls are
-       still cleared, so it is never written, held or divided.
+     - While the partition is in reset, ``advance`` is low (the sequencer waits for a beat
+       at its last slot and the feed buffer is empty), so the register keeps a value from
+       before the reset until the first enabled cycle after it. Until then it only chooses
+       the stored word at the compare point. The align registers take that word on the first
+       enabled edge, and the add point that gets it next has its write, tail and divide
+       controls still cleared, so it is never written, held or divided.
+     - The compare point's choice, or the sum and weight banks' write data, in the first
+       cycles after a reset.
    * - 96
      - ``plane_feed_fifo.sv:70``, feed buffer entry 0 loaded whenever the write pointer is
        0, with or without a push.
      - The entry under the write pointer holds no beat still to be read. It is either free
-       or, in a full buffer, the oldest beat, which the head register already holds.
-   * - 103
+       or, in a full buffer, the oldest beat, which the head register already holds. The
+       head register loads the entry at ``read_next``, which equals the write pointer only
+       with one beat left, and then it takes the beat being pushed instead.
+     - The contents of entry 0 inside the feed buffer.
+   * - 104
      - ``plane_accumulator.sv:283``, weight bank 1 written during stalls as well.
-     - A write held at the add point or the q write point is repeated in each stalled cycle
-       with the address and data that the next enabled cycle writes. Reads wait for the
-       pipeline to advance, so no read of the bank falls in between.
+     - The add point and the q write point hold their address and data while ``advance`` is
+       low, so each stalled cycle repeats the write that the next enabled cycle makes. Reads
+       wait for the pipeline to advance, so no read of the bank falls in between. The extra
+       writes clock the bank in stalled cycles and change its ``rd_data``. A word read just
+       before the stall is taken by the holding register on the first stalled edge, and the
+       compare and q read points take the holding register after a stall.
+     - A check inside the partition that a weight bank is written only in enabled cycles.
 
-The partition bench stalls ``merged_ready`` for 1 to 24 cycles at random offsets of every
-pass, which the top never does, and mutants 9 and 103 still survive it, as their reasons
-predict.
+The partition bench stalls ``merged_ready`` for 1 to 24 cycles at random points of every
+pass, and mutants 8 and 104 survive it, as their reasons predict.
 
-
-Top configuration
------------------
-
-.. list-table::
+.. list-table:: Mutants not counted
    :header-rows: 1
    :widths: 5 35 60
 
    * - #
      - Change
-     - Why no test can catch it
+     - Verdict
+   * - 11
+     - ``plane_pass_stage.sv:30``, bit 6 (``pair``) of the transpose write point's tag
+       stuck at 0.
+     - Proved equivalent. The transpose write point uses only the kind and parity of its
+       tag.
+   * - 12
+     - ``sram_256x64.sv:27``, sum bank 1's clock gate enabled in every cycle.
+     - Set aside by the sign-off as a change to a RAM's pins while idle (see SRAM clock
+       gates above).
+
+
+Top configurations
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 45 25
+
+   * - #
+     - Change
+     - Why no bench run catches it
+     - What a test would need to see
    * - 6
      - ``plane_divider.sv:68``, in ``u_plane2``, a leading one at bit 22 of the weight total
        taken as bit 18.
      - A total whose q is written is 0 or at least 2\ :sup:`27`, because a nonzero weight
        contribution is wm << 12 with wm of at least 32,768, and the aligned sum keeps its
        largest-exponent term unshifted.
+     - A weight total between 2\ :sup:`22` and 2\ :sup:`23` at the divider, which no input
+       of the partition gives.
    * - 8
      - ``plane_sequencer.sv:114``, in ``u_plane2``, bit 1 of ``pass`` stuck at 0 in the
        compare with ``PASS_WAIT``.
      - The compare then also matches code 7, which no pass uses. ``pass`` is loaded only
-       from its reset value and from ``next_pass``, so the mutant is equivalent.
+       from its reset value and from ``next_pass``, so the mutant is equivalent. It was not
+       proved equivalent on the flattened top, so it counts as a survivor.
+     - Nothing. No test can see it.
    * - 25
      - ``reset_sync.sv:13``, stage 1 of ``u_plane2``'s reset synchronizer clocked on the
        falling edge.
-     - Plane 2 raises ``feed_ready`` at edge 5 of the release instead of edge 6, and the other
-       three planes at edge 6 as specified. The decoder waits for all four, so the top's ports
-       do not change, and every sequencer waits for the first beat, so the planes stay in
-       lock-step. The change breaks the partition's ``feed_ready`` count, which the partition
-       bench checks, but that bench runs only in the partition configuration, and in this one
-       the bench may not look at ``u_plane2``'s pins. It survives for that reason alone.
+     - Plane 2 raises ``feed_ready`` at edge 5 of the release instead of edge 6, and the
+       other three planes at edge 6 as specified. The decoder waits for all four, so the
+       top's ports do not change, and every sequencer waits for the first beat, so the
+       planes stay in lock-step.
+     - The partition bench's ``feed_ready`` count on ``u_plane2``'s pins. That bench runs
+       only in the partition configurations, and in this one a bench may not look inside
+       the design. It survives for that reason alone.
 
 
 Reject revision
@@ -186,41 +268,49 @@ the reject option on. The top-level testbench adds the run ``reject`` and plays 
 on the case ``workload_reject``, and the partition bench reads expected samples with the
 flagged frames dropped.
 
-The figures come from ``signoff run CONFIG --only lock,design,bench,coverage,mutants`` on
-commit 871598a. The revision had no sign-off configurations of its own yet, so CONFIG was a
-copy of ``signoff/merge_plane.toml`` or ``signoff/merge_engine.toml`` whose design description
-is ``designs/merge_plane_reject.json`` or ``designs/merge_engine_reject.json``, with the
-partition bench taken from the patched copy. Both checks pass at both levels, and coverage is
-100% of lines and branches.
+The figures come from the reject configurations' whole sign-off runs on the same RTL and
+patches. The tables of ``merge_plane_reject`` and ``merge_plane_fast_reject`` are identical,
+and both reports give 100% of lines and branches. For the top we read
+``merge_engine_fast_reject`` alone, because no run of ``merge_engine_reject`` had written a
+table when we read them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Configuration
+   * - Configurations
      - All mutants caught
      - Control mutants caught
      - Survivors
-   * - ``merge_plane``, reject
-     - 27 of 30 (90%), one more proved equivalent
+     - Not counted
+   * - ``merge_plane_reject``, ``merge_plane_fast_reject``
+     - 27 of 30 (90%)
      - 18 of 20 (90%)
-     - 3, 9, 23, 96, 103
-   * - ``merge_engine``, reject
+     - 3, 8, 23, 96, 104
+     - 11 proved equivalent, 12 set aside
+   * - ``merge_engine_fast_reject``
      - 27 of 30 (90%)
      - 20 of 20 (100%)
      - 7, 8, 25
+     - none
 
-The partition's draw is the base's. The top's draw has one new mutant, 6, in which
-``u_plane1``'s feed buffer takes the reject bit of its head register as 0
-(``plane_feed_fifo.sv:103``). The run ``reject`` catches it. Every survivor is a base
-survivor on a line that the reject patch leaves alone, and the reasons given above hold for
-it. Mutant 7 of the reject draw is mutant 6 of the base draw (``plane_divider.sv:68``), and
-the others keep their numbers. In the patched copy mutant 3 is at ``plane_sequencer.sv:364``,
-23 at ``plane_accumulator.sv:146``, 103 at ``plane_accumulator.sv:285`` and 8 at
+The partition's draw is the base's, with the same verdicts. The top's draw has one new
+mutant, 6, in which ``u_plane1``'s head register takes the reject bit as 0 when it loads from
+an entry (``plane_feed_fifo.sv:103``). The run ``reject`` catches it. Mutant 7 of the reject
+draw is mutant 6 of the base draw (``plane_divider.sv:68``), base mutant 7 (the reset of
+``u_plane0``'s feed buffer count) is not drawn, and the others keep their numbers.
+
+Every survivor is a base survivor on a line that the reject patch leaves alone, and the
+reasons given above hold for it. A rejected frame adds a contribution of weight 0 and
+exponent 0, which adds nothing at the compare point, so the weight total is still 0 or at least
+2\ :sup:`27` for mutant 7. In the patched copy mutant 3 is at ``plane_sequencer.sv:364``, 23
+at ``plane_accumulator.sv:146``, 104 at ``plane_accumulator.sv:285`` and 8 of the top at
 ``plane_sequencer.sv:118``.
 
-Neither draw has a mutant in the three flag registers or in the cleared contribution, so we
-applied eleven changes by hand to a copy of the patched RTL outside the repository and ran
-the twelve runs of the top-level testbench in Verilator on each.
+Neither draw has a mutant in the three flag registers or in the cleared contribution. Before
+the SRAM clock gates (commit 871598a) we applied eleven changes by hand to a copy of the
+patched RTL outside the repository and ran the twelve runs of the top-level testbench in
+Verilator on each. They were not repeated on the gated RTL, which changes none of these
+lines.
 
 .. list-table::
    :header-rows: 1
