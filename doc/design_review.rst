@@ -154,7 +154,8 @@ Cases of the second reading
        0 while ``merged_valid`` is 0.
      - The top-level bench's release check in ``core_reset`` and ``reset_phases``, and the
        partition bench's pin checks (``stream``, ``reset``) in the partition's sign-off
-       configuration. Mutants 13 and 100 are caught; 25 breaks only a partition pin rule
+       configuration. Mutants 13 and 100 of release 1.0's draw are caught, and so are 13
+       and 101 of the draw after the SRAM clock gates; 25 breaks only a partition pin rule
        that the top's mutant run cannot see (``doc/mutants.rst``).
 
 Changes for the 1.12 GHz grade
