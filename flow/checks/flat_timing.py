@@ -144,8 +144,10 @@ def session_rows(text, session, grades, inputs):
         rows.append({
             "timer": session["timer"], "grade": period, "mode": session["mode"],
             "corner": session["corner"],
-            "setup_wns": figure(part, r"worst slack max"), "setup_tns": figure(part, r"tns max"),
-            "hold_wns": figure(part, r"worst slack min"), "hold_tns": figure(part, r"tns min"),
+            "setup_wns": figure(part, r"judged worst slack max"), "setup_tns": figure(part, r"judged tns max"),
+            "hold_wns": figure(part, r"judged worst slack min"), "hold_tns": figure(part, r"judged tns min"),
+            "ports_setup_wns": figure(part, r"(?m)^worst slack max"),
+            "ports_hold_wns": figure(part, r"(?m)^worst slack min"),
             "unconstrained": unconstrained(os.path.join(reports, "check_setup.txt"), inputs) if found else None,
             "reports": reports,
         })

@@ -73,6 +73,43 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set count $::env(PATH_COUNT)
+
+# Worst and total negative slack of the paths that neither start at an input port of the top
+# nor end at one of its outputs. Those paths are the top's own sign-off's, whose port budgets
+# count from the mean clock arrival at the top's own registers. In one flat session the
+# constraints' mean arrival takes in the partitions' registers too, which moves every budget
+# of the top's ports, so their paths are reported beside and not judged here. A port has no
+# hierarchy separator in its name.
+proc judged_slack {delay limit} {
+  set worst ""
+  set total 0.0
+  set paths [find_timing_paths -path_delay $delay -group_path_count $limit -endpoint_path_count 1 -sort_by_slack]
+  set negative 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack < 0} {
+      incr negative
+    }
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $start] < 0 || [string first / $end] < 0} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  if {$worst eq ""} {
+    error "no path between the top's ports' paths in the worst [llength $paths] ($delay)"
+  }
+  if {$negative >= [llength $paths] && [llength $paths] > 0} {
+    error "every one of the worst [llength $paths] paths misses ($delay), so the total is unknown"
+  }
+  return [list $worst $total]
+}
 set boundary {}
 foreach instance $::env(PARTITION_INSTANCES) {
   set boundary [concat $boundary [get_pins $instance/*]]
@@ -100,6 +137,11 @@ foreach period $::env(GRADES) {
   report_tns -max -digits 2
   report_worst_slack -min -digits 2
   report_tns -min -digits 2
+  foreach delay {max min} {
+    lassign [judged_slack $delay 2000] worst total
+    puts [format "judged worst slack %s %.2f" $delay $worst]
+    puts [format "judged tns %s %.2f" $delay $total]
+  }
 
   # PATHS ACROSS THE PARTITION BOUNDARY
   report_checks -through $boundary -path_delay max -group_path_count $count -sort_by_slack -format json > $reports/boundary_setup.json
