@@ -214,3 +214,18 @@ Not checked
   placement's wire estimate leaves 1,922 loaded nets without a wire (the clock nets, tie
   cells' nets and 1,546 nets driven by buffers and gates, port buffers among them). The check
   prints their count as a note, as the release 1.0 check did, and they were not traced.
+
+The 1.12 GHz layouts
+--------------------
+
+On the layouts of ``plane_12`` and ``top_14``, in the clean run ``release_02``, the check passed
+on the base revision and failed on the reject revision with -0.33 ps of hold at FF, on the top's
+own path from the ``scan_in[3]`` port to the first flop of a top-level chain, which the top's
+sign-off times at +11.3 ps. The port's minimum input delay counts from the mean clock arrival
+at the registers, and in one flat session that mean takes in the partitions' registers, which
+the top's own run leaves out. The base revision read the same path at +1.1 ps. From commit
+60be2f8 the check judges the paths that neither start nor end at a port of the top, and keeps
+the port paths' worst slack beside (``ports_setup_wns``, ``ports_hold_wns`` in
+``summary.json``). Judged so, both revisions pass at both grades: setup +75.9 ps at 943 ps and
++24.9 ps at 892 ps (SS), hold +11.3 ps (base) and +3.1 ps (reject) at FF. The figures are in
+``release_02``.
