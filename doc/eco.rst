@@ -40,8 +40,10 @@ and gate and net names do not.
 - A new plain flop becomes the scan flop of its drive and threshold voltage, as the base's
   were swapped after the floorplan.
 
-For ``eco/reject_rtl.patch`` the patch rewires 84 endpoints, adds 97 gates and 3 flops, reuses
-98 base nets and removes 84 inverters (the old contribution register inputs).
+For ``eco/reject_rtl.patch`` on the 1.12 GHz base (``release_02``) the patch rewires 84
+endpoints, adds 100 gates and 3 flops, reuses 100 base nets and removes 161 base cells. The
+repair adds one more cell, so sign-off counts 104 cells added. On release 1.0's base it added
+97 gates and removed 84 inverters (``plane_09``).
 
 
 Layout stages
@@ -88,8 +90,9 @@ shorter at its connections (``ECO_DETOUR`` in ``flow/eco.mk``). The legalizer th
 the new cells, because every base cell is set LOCKED for it and PLACED again after it.
 
 The contribution registers and the magnitude registers that feed them stand west of the
-accumulator channel, about 10 to 20 um from the reserved area, so 99 of the 100 new cells of
-this change sit next to their connections.
+accumulator channel, about 10 to 20 um from the reserved area, so in release 1.0 99 of the 100
+new cells of this change sat next to their connections. On the 1.12 GHz base none of the 103
+new cells went into the reserved area, which was not traced further.
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
