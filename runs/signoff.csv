@@ -9,7 +9,7 @@ merge_engine,exceptions,14
 merge_engine,hold_slack_ns,0.011291
 merge_engine,max_delays_ns,0.85
 merge_engine,period_ns,0.943
-merge_engine,power_mw,223.353
+merge_engine,power_mw,215.967
 merge_engine,setup_slack_ns,0.122606
 merge_engine,synth_cells,17963
 merge_engine,timed_endpoints,29434
@@ -29,21 +29,36 @@ merge_engine_fast,setup_slack_ns,0.078411
 merge_engine_fast,synth_cells,17963
 merge_engine_fast,timed_endpoints,29434
 merge_engine_fast,wire_length_um,246384
+merge_engine_fast_reject,bench_cycles,42242
+merge_engine_fast_reject,bench_tile_cycles,2304
+merge_engine_fast_reject,cell_area_um2,4475.42
+merge_engine_fast_reject,core_area_um2,96108.5
+merge_engine_fast_reject,die_area_um2,97453.7
+merge_engine_fast_reject,excepted_endpoints,304
+merge_engine_fast_reject,exceptions,14
+merge_engine_fast_reject,hold_slack_ns,0.011291
+merge_engine_fast_reject,max_delays_ns,0.85
+merge_engine_fast_reject,period_ns,0.892
+merge_engine_fast_reject,power_mw,223.641
+merge_engine_fast_reject,setup_slack_ns,0.078411
+merge_engine_fast_reject,synth_cells,17963
+merge_engine_fast_reject,timed_endpoints,29434
+merge_engine_fast_reject,wire_length_um,246384
 merge_engine_reject,bench_cycles,42239
 merge_engine_reject,bench_tile_cycles,2304
-merge_engine_reject,cell_area_um2,4498.15
-merge_engine_reject,core_area_um2,95869.6
-merge_engine_reject,die_area_um2,97213.2
+merge_engine_reject,cell_area_um2,4475.42
+merge_engine_reject,core_area_um2,96108.5
+merge_engine_reject,die_area_um2,97453.7
 merge_engine_reject,excepted_endpoints,304
 merge_engine_reject,exceptions,14
-merge_engine_reject,hold_slack_ns,0.008773
-merge_engine_reject,max_delays_ns,0.9
+merge_engine_reject,hold_slack_ns,0.011291
+merge_engine_reject,max_delays_ns,0.85
 merge_engine_reject,period_ns,0.943
-merge_engine_reject,power_mw,239.984
-merge_engine_reject,setup_slack_ns,0.035028
-merge_engine_reject,synth_cells,17988
-merge_engine_reject,timed_endpoints,29426
-merge_engine_reject,wire_length_um,282718
+merge_engine_reject,power_mw,216.104
+merge_engine_reject,setup_slack_ns,0.122606
+merge_engine_reject,synth_cells,17963
+merge_engine_reject,timed_endpoints,29434
+merge_engine_reject,wire_length_um,246384
 merge_plane,bench_cycles,42239
 merge_plane,bench_tile_cycles,2304
 merge_plane,cell_area_um2,4834.12
@@ -89,16 +104,16 @@ merge_plane_fast_reject,timed_endpoints,22168
 merge_plane_fast_reject,wire_length_um,159659
 merge_plane_reject,bench_cycles,42239
 merge_plane_reject,bench_tile_cycles,2304
-merge_plane_reject,cell_area_um2,4758.69
-merge_plane_reject,cells_changed,102
-merge_plane_reject,core_area_um2,13481.1
-merge_plane_reject,die_area_um2,13996.1
+merge_plane_reject,cell_area_um2,4835.73
+merge_plane_reject,cells_changed,104
+merge_plane_reject,core_area_um2,13522.3
+merge_plane_reject,die_area_um2,14038
 merge_plane_reject,excepted_endpoints,0
 merge_plane_reject,exceptions,2
-merge_plane_reject,hold_slack_ns,0.008565
+merge_plane_reject,hold_slack_ns,0.002179
 merge_plane_reject,period_ns,0.943
-merge_plane_reject,power_mw,50.2947
-merge_plane_reject,setup_slack_ns,0.035411
-merge_plane_reject,synth_cells,29038
-merge_plane_reject,timed_endpoints,22156
-merge_plane_reject,wire_length_um,157990
+merge_plane_reject,power_mw,47.1756
+merge_plane_reject,setup_slack_ns,0.07587
+merge_plane_reject,synth_cells,29610
+merge_plane_reject,timed_endpoints,22168
+merge_plane_reject,wire_length_um,159659
