@@ -27,10 +27,10 @@ Verdicts
 
 ``record`` is not applicable in a recording run. The release runs (``signoff run --release``,
 each with its own ``--out``) ran in the same clone on the same layouts, up to four side by
-side, and gave SIGNOFF PASS on seven, with ``record`` passing against the figures just
-recorded. The release run of ``merge_engine_reject`` was killed by the kernel for lack of
-memory, with four runs side by side, after 23 of its checks had passed and before its
-verdict, and was started again alone:
+side, and gave SIGNOFF PASS on all eight, with ``record`` passing against the figures just
+recorded. The first release run of ``merge_engine_reject`` was killed by the kernel for lack
+of memory, with four runs side by side, after 23 of its checks had passed and before its
+verdict. Started again alone, it passed in 19 minutes:
 
 ::
 
@@ -40,7 +40,7 @@ verdict, and was started again alone:
    SIGNOFF PASS merge_engine_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS merge_plane_reject: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS merge_plane_fast_reject: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   (merge_engine_reject: killed for lack of memory, started again alone)
+   SIGNOFF PASS merge_engine_reject: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS merge_engine_fast_reject: 31 passed; not applicable: antenna, rebuilt, faults
 
 Stage times
