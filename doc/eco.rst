@@ -14,8 +14,60 @@ most 1% of the base's placed cells, the new flops join existing clock leaves and
 and the partition's pins stay as they are.
 
 
+From release 1.2 the revision is a metal-only change on the base's spare cells
+(Floorplan, section Spare cells): the same cells in the same places, fill included, with only
+wires and vias changed. The all-layer flow of release 1.1, which adds and removes cells, stays
+below as a script but builds no released revision.
+
+
+Metal-only change
+-----------------
+
+Netlist
+~~~~~~~
+
+- The patched RTL is synthesized a second time with every logic cell off the spare menu barred.
+  The netlist patch takes the changed cones from that netlist, so every new gate is a menu
+  cell. The sign-off command's equivalence check still compares with the revision's ordinary
+  synthesis.
+- Each new gate and flop takes the nearest free spare of its cell, from the mean place of what
+  it connects to, within a wire bound. The bound is set from the write-data path into the sum
+  banks, the tightest path that the change reaches. A gate with no spare of its cell within the
+  bound stops the stage.
+- The used spares keep their names. Their inputs leave the tie net for the patch's nets, and
+  their outputs take the new nets. The base cells that the patch would remove stay in place,
+  with their inputs on the nearest tie net and their outputs open.
+- No cell is added, removed, moved or resized. Repair may swap nothing either, so any buffer
+  that the change needs for fanout or hold is a spare as well.
+- The used spare flops keep their spare names, and the sign-off command's equivalence checks
+  pair them with the RTL's registers as renamed registers. Both checks run on the first patched
+  netlist, before any routing.
+
+Routing
+~~~~~~~
+
+The wires of every net whose pins changed are removed and those nets are routed again,
+globally and in detail, on the base's routed database. Fill and every other cell stay. The
+router may move neighbouring wires and clock trunks. If the frozen check or timing needs it,
+the other nets are held as special wires in a scratch session from the DEF, the changed nets
+are routed there, and their wiring is spliced into the patched DEF.
+
+Sign-off
+~~~~~~~~
+
+The four reject configurations keep ``base_layers``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree`` from the base's final DEF with no exceptions, and a goal holds
+``cells_added + cells_removed + cells_resized + cells_moved`` at 0 beside the goals of the
+specification's ECO limits (at most 200 cells added or resized, at most 1% moved). The count of
+spares used is the netlist patch's figure. The change's own paths are reported on the
+extracted wires at both grades.
+
+
+All-layer change (release 1.1)
+------------------------------
+
 Netlist patch
--------------
+~~~~~~~~~~~~~
 
 We synthesize the patched RTL with the base's synthesis script and settings
 (``make synth-reject``) and compare the new netlist with the netlist written from the routed
@@ -47,7 +99,7 @@ repair adds one more cell, so sign-off counts 104 cells added. On release 1.0's 
 
 
 Layout stages
--------------
+~~~~~~~~~~~~~
 
 Each stage saves a database, so that any stage can run again from the one before.
 
@@ -80,7 +132,7 @@ equals the base's. ``flow/eco/report.tcl`` reports the change's own paths on the
 wires.
 
 Places
-~~~~~~
+^^^^^^
 
 A new cell first goes to the mean place of what it connects to: the drivers of its inputs and
 the loads of its outputs, with the other new cells among them moving over a few rounds. It
@@ -95,7 +147,7 @@ new cells of this change sat next to their connections. On the 1.12 GHz base non
 new cells went into the reserved area, which was not traced further.
 
 Clock tree and scan
-~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^
 
 A new flop takes the clock net and scan enable net of the nearest base flop that the same
 clock gate or port clocks, so it becomes one more sink of an existing leaf. It joins the
@@ -108,7 +160,7 @@ For this change the three flops are on ``clk_core`` leaves in the sequencer and 
 chain 1, which grows from 1,340 to 1,343 flops and now inverts at its output.
 
 Repair
-~~~~~~
+^^^^^^
 
 Timing is repaired on the change alone: every base cell and net is marked dont_touch, so the
 repair can size only new cells and buffer only new nets, and whatever it adds counts in the
@@ -116,7 +168,7 @@ repair can size only new cells and buffer only new nets, and whatever it adds co
 
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff/merge_plane_reject.toml`` and ``signoff/merge_engine_reject.toml`` include the
 base's locked limits and repeat the base configurations' other entries. Their 1.12 GHz

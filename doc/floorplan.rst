@@ -95,8 +95,6 @@ Macros, all FIXED and never rotated:
   edge, in global placement. The legalizer treats them as hard blockages over the taps, so
   placement removes them once the cells are spread, and the floorplan check measures the
   mouths' density instead.
-- A soft blockage of 20 x 15 um (300 um\ :sup:`2`) across the channel, halfway between the
-  two mouths, keeps room for the alignment reject change beside the write-back logic.
 - Taps are 24 um apart in a row and staggered by row, so no cell is more than about 12 um
   from a tap along its well.
 
@@ -257,6 +255,137 @@ legalization and setup repair. Clocks are ideal. Both levels are placed at full 
 - Setup slack at placement varies by 10 to 15 ps between runs of different settings.
 
 The top is placed and timed against the routed partition's views.
+
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late logic change (the alignment reject revision
+first) can be made in the metal layers alone. They are not in the RTL: a stage of the layout
+flow inserts them after global placement and before the scan chains are stitched and the clock
+tree is built. Synthesis, the core size from 52% starting utilization, the outline and the
+pins therefore stay those of the logic, and the floorplan check measures the starting
+utilization on the placement before the spares. The spares' area is reported beside it.
+
+Menu
+~~~~
+
+One menu serves both levels. It holds the cells that synthesis uses on the change's paths and
+for hold, in RVT, at the drives that synthesis may use (the platform bars the ``xp`` drives
+for logic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - Inverter
+     - ``INVx1``, ``INVx3``
+   * - Buffer
+     - ``BUFx2``, ``BUFx4``
+   * - Hold delay
+     - ``HB1xp67``
+   * - Two-input gates
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``XNOR2x1``
+   * - And-or and or-and
+     - ``AO21x1``, ``AOI21x1``, ``AO22x1``, ``AOI22x1``, ``OA21x2``, ``OAI21x1``
+   * - Scan flop
+     - ``SDFHx1``
+   * - Tie
+     - ``TIELOx1``, one a cluster
+
+The library has no two-input mux in these rows, so ``AO22`` with an inverter stands in for
+one.
+
+A change is mapped onto the menu by synthesizing the changed RTL with every other logic cell
+barred (flops and SRAMs stay free) and taking the changed cones from that netlist with the
+ECO's netlist patch. On release 1.1's base at 0.892 ns, the alignment reject change maps to
+106 gates and 3 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Mapped
+     - Pool
+   * - ``NOR2x1``
+     - 86
+     - 132
+   * - ``AND2x2``
+     - 9
+     - 14
+   * - ``INVx1``
+     - 4
+     - 6
+   * - ``INVx3``
+     - 1
+     - 2
+   * - ``AO22x1``
+     - 3
+     - 5
+   * - ``OR2x2``
+     - 1
+     - 2
+   * - ``NAND2x1``
+     - 1
+     - 2
+   * - ``BUFx4``
+     - 1
+     - 4
+   * - ``BUFx2``
+     - 0
+     - 4
+   * - ``HB1xp67``
+     - 0
+     - 8
+   * - ``SDFHx1``
+     - 3
+     - 6
+
+Each kind that the change needs gets at least 1.5 times its mapped count in the pool, and the
+flops at least 6. Two more ``BUFx4`` cover the buffers that the reject flag's fanout of 84
+needed in 1.1, and the ``BUFx2`` and hold delays cover hold repair, because a metal-only
+revision can add no cell.
+
+Partition
+~~~~~~~~~
+
+- The pool (185 cells) is spread evenly over the box of the accumulator's 84 contribution
+  registers, as the base's own global placement places them, so that each ``NOR2x1`` that
+  clears a register's input can stand within a few microns of it. The reserved soft blockage
+  of release 1.1, which held none of that revision's new cells, is gone.
+- The uniform spread is clusters of 14 cells, one of each row of the menu (the and-or pairs
+  alternate between their plain and inverting cell) with one ``SDFHx1``, on a grid over the
+  logic area. The cluster count gives about 1% of the partition's placed cells. No cluster
+  stands in a macro's halo or within 8 um of an accumulator channel mouth.
+- Each cluster, and each group of about 16 pool cells, has a ``TIELOx1`` that ties every
+  spare input. Spare outputs are left open.
+
+Top
+~~~
+
+The top gets the uniform spread alone, about 1% of its own placed cells in clusters of the
+same 14 cells. No cluster stands over a partition or line buffer or in their halos, in the
+channels between the partitions that carry the feeds to the east column, or in the overlap-add
+channel between the line buffers under the notch. The top's reject revision changes nothing in
+the top.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The stage places the spares at their grid points and legalizes the whole placement once.
+  Later stages never move a cell by more than legalization does after repair.
+- Spare gates and tie cells are marked dont_touch, so no repair sizes, buffers or removes
+  them.
+- Spare flops are left free, because the tree builder stops on a dont_touch sink. Each one's
+  clock pin joins the free-running ``clk_core`` net ahead of the tree, so the tree builder
+  hangs it on an ungated leaf and counts it in skew and insertion delay. D is tied, and SE
+  joins ``scan_en``.
+- The chains are stitched by place after the spares are in, so each spare flop sits in the
+  chain where it stands. The chain file lists it, and the scan shift check shifts through it.
+- Spare names start with ``spare_``: ``spare_pool_N`` for the pool, ``spare_C_N`` for
+  cluster ``C`` and ``spare_..._tie`` for the tie cells. The sign-off command needs no entry
+  for spares inserted in layout.
 
 
 Partition scan chains
