@@ -206,3 +206,157 @@ was written, by a reviewer with no part in it, who worked its cases through by h
      - risk
      - Watched in the layout's timing at the clock tree and in sign-off.
      - The partition's and the top's run records of the 1.12 GHz layout.
+
+Spare cells and the metal-only revision (release 1.2)
+-----------------------------------------------------
+
+The spare plan (Floorplan, section Spare cells) and the metal-only change (Alignment reject
+ECO, section Metal-only change) were each read against the specification and the sign-off
+command's rules by a reviewer with no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The pool serves one end of the change only. In release 1.1's reject layout the
+       contribution registers stand at x 40 to 59 um and y 50 to 81 um, but
+       ``current_reject`` and ``previous_reject`` stand at (19.4, 78.6) and (22.9, 77.0) um,
+       and 15 of the 100 new gates and the one hold buffer the repair added stand at x 11 to
+       42 um beside the feed buffer's head and the sequencer. That part (about 20 menu gates,
+       two flops and a hold delay) falls to the uniform spread, which offers one cell of each
+       kind in each of about 23 clusters, some 20 um apart. Within a bound of a few microns the
+       stage stops, and with a looser one these gates get wires of 20 to 40 um. The bound is
+       also taken from the write-data path into the sum banks, which the change does not
+       reach, because it ends at the contribution registers' D pins.
+     - medium
+     - A second, small pool at the flag's pickup, centred on the feed buffer's head and the
+       sequencer's reject logic as the base's own global placement places them, with at least
+       two flops, two hold delays and 1.5 times the mapped count of that part's gates. The
+       wire bound is set from the change's own paths (+308.7 ps setup and +16.3 ps hold at
+       0.892 ns in release 1.1's ``change_paths.log``).
+     - The netlist patch's distance from each used spare to its connections, given in the ECO
+       notes, and the change's own paths on extracted wires at both grades, hold at FF
+       included.
+   * - S2
+     - The top's reject configurations can't keep ``base_layers`` with no exceptions, nor hold
+       the change count at 0. The top's reject layout is the base top's final DEF itself, which
+       the command refuses as a frozen start (``top_12``). The start that release 1.1 uses
+       instead, the routed layout before fill, differs from it by the filler cells alone, so
+       ``base_layers`` (fill included) fails and ``cells_added`` counts every filler. In the
+       partition no failing case was found: the table passes if the stage keeps the fill and
+       runs no legalization, and the used spare flops are sinks of the base's tree already.
+     - high
+     - The top's two reject configurations keep release 1.1's table (``netlist``,
+       ``placement`` and ``clock_tree`` from the routed layout before fill) with ``ports``,
+       ``pins``, ``pin_order`` and ``outline`` added, and no change goal. ``base_layers`` is
+       not judged at the top, and the configuration says why: the layout is the base top's own
+       file, and only the partition's GDS differs, whose base layers the partition's
+       configurations judge.
+     - The frozen check of the two top reject configurations and ``base_layers`` of the two
+       partition reject configurations.
+   * - S3
+     - Spares written into the RTL grow the core past the outline goal (about 14,150 against
+       14,100 um\ :sup:`2`), leave a module of tied cells without toggle coverage, and make
+       the used spare flops RTL registers whose next state differs from the reject RTL's.
+     - high
+     - The layout flow inserts the spares after global placement, ahead of the scan stitch and
+       the clock tree. Spare gates are dont_touch and spare flops are free.
+     - The outline goal, the starting utilization check, and the equivalence checks of both
+       revisions.
+   * - S4
+     - The reject configurations' frozen table of release 1.1 names the three new flops under
+       ``except``. In the metal-only netlist those are spare flops under spare names, and a
+       name that matches nothing fails. The count of spares used is not a figure of the
+       command, and ``cells_removed`` was not bounded.
+     - high
+     - The partition keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+       ``clock_tree`` with no exceptions, and a goal holds cells added, removed, resized and
+       moved at 0. The spares used are given in the ECO notes. The top's table is in S2.
+     - The frozen check of all four reject configurations.
+   * - S5
+     - A pool centred on the contribution registers of the release 1.1 layout misses them on
+       the 1.2 base, which is placed again with about 500 more cells, and each of about 85
+       gates then gets two long legs.
+     - medium
+     - The pool is centred on the contribution registers and the write-back logic as the
+       base's own global placement places them, and the ECO notes give its distance.
+     - The change's own paths on extracted wires at both grades.
+   * - S6
+     - The project's own equivalence proofs of the placed and final netlists (``make
+       equiv-place`` in CI, ``equiv-final`` and ``equiv-final-reject``) are not in the plan.
+       The base's netlists gain about 29 spare flops that the RTL lacks, and in the reject
+       revision three registers carry spare names while the proof's hints come from the
+       ordinary synthesis, which names them ``u_sequencer.*_reject``. A proof that ends
+       without an answer fails.
+     - medium
+     - The proofs run on the first base with spares and on the first patched netlist, beside
+       the command's checks. If the spares can't be paired, the reject proof reads a copy of
+       the netlist in which the used spare flops take their RTL names from the patch's map,
+       since instance names are in no mask.
+     - ``equiv-place`` in CI and ``equiv-final`` and ``equiv-final-reject`` in ``make
+       signoff``.
+   * - S7
+     - The incremental route may move neighbouring wires and clock trunks, and the
+       ``clock_tree`` keep judges cells, places and sinks, not wires. The base's worst hold is
+       +3.0 ps (``scan_in[0]`` into chain 0), hold inside the partition reads a few ps
+       worse in flat timing (``plane_06``), and no cell can be added to mend it. The plan holds
+       the other nets only if timing needs it, which is found after the route.
+     - medium
+     - Every net whose pins did not change, the clock nets first, is held as special wiring
+       from the start, and only the changed nets are routed and spliced into the DEF.
+     - Hold at FF in the partition's reject configurations at both grades, and the project's
+       flat check on the reject revision, each against the base's figure.
+   * - S8
+     - In release 1.1 the netlist patch removed 161 base cells on the contribution registers'
+       D paths: the 84 inverters, 76 ``HB1xp67`` hold delays and one ``BUFx2``. In the
+       metal-only revision they stay unconnected, so hold on those 84 endpoints rests on the
+       spare NOR2 and its wire. Release 1.1 met hold there at +16.3 ps without them, with cells
+       placed next to their connections (``change_paths.log``). The pool holds eight delay
+       cells.
+     - risk
+     - No change. A hold miss on more endpoints than there are delay spares within reach is
+       the case in which the spare plan goes back to the base.
+     - Hold at FF on each of the 84 endpoints in the change's own report on extracted wires,
+       at both grades.
+   * - S9
+     - When a kind runs out within the bound, the stage stops, and the fix is a new spare plan
+       in the base. Once the base's masks are out, that is an all-layer revision, which the ECO
+       notes do not say. Other free spares can often stand in: a NOR2 with one input on the tie
+       net is an inverter, a NAND2 or AND2 with both inputs on one net is an inverter or a
+       buffer, and an AOI21 with one input tied is a NOR2.
+     - low
+     - The netlist patch tries such equivalent free spares before it stops, and the ECO notes
+       state that a stop after tape-out of the base means an all-layer revision.
+     - A netlist patch test in ``tests/cases/`` with the pool's NOR2 cells used up.
+   * - S10
+     - Every spare flop at the top joins ``clk_core``, while the top's egress FIFO read side
+       and its own chains run on ``clk_isp``. A late fix on the ISP side has no spare flop.
+     - low
+     - The clusters in the egress logic's region take ``clk_isp`` for their flop, which then
+       joins a ``clk_isp`` chain, since the stitch sorts flops by their clock port.
+     - The top's scan shift check through every chain and its crossings check.
+
+Checked and found to hold:
+
+- The outline and the starting utilization. Synthesis does not see the spares, so the
+  partition's die stays at 14,038 um\ :sup:`2` against the goal of 14,100. The floorplan check
+  reads the placement before the spares, and about 60 um\ :sup:`2` of spares moves the final
+  57% by under half a point, well below the check's 70% ceiling.
+- Scan and the clock tree. The stitch takes every SDFH by place, so the spare flops join the
+  chains, and the chain file carries each chain's new length and inversion. The spare flops
+  hang on ungated leaves, as the RTL's three reject flops are clocked by the free-running
+  clock, so no used spare needs a new clock connection.
+- The change's setup at both grades. Its worst path had 308.7 ps to spare at 0.892 ns in
+  release 1.1, so RVT menu cells and longer wires leave room.
+- Tie cells. ``TIELOx1`` has no capacitance limit in the kit's Liberty and the SDC sets no
+  fanout limit, so a tie net of about 40 inputs meets the electrical checks. No constant 1 is
+  needed, because a NAND2 or AND2 with both inputs on one net serves as an inverter or a
+  buffer.
+- Repair. Spare gates are dont_touch, so the base's repairs at placement, clock tree and
+  global route leave them, and the metal-only stage runs no repair.
