@@ -23,25 +23,30 @@ watchdog. The sign-off does not let a bench reach inside the design, so the rule
 partition's pins are checked by the partition bench alone, and only in the partition
 configurations.
 
-The testbench (``tb/``, ``tests/cases/`` and ``eco/reject_tb.patch``) is locked for release
-1.1, so no survivor of the current draws has a new test. A new case beside the locked ones
-would not catch one either, because no survivor changes the top's ports for any input, and
-only mutant 25 of the top's draw changes a partition's pins. Each survivor is listed below
-with the reason that no bench run catches it and with what a test would need to see. The RTL
-is not changed to remove a survivor.
+For release 1.2 the testbench (``tb/``, ``tests/cases/`` and ``eco/reject_tb.patch``) was open
+to better tests for the survivors, and we examined each one again. None of them changes a
+port of its level for any input that the interface allows, so none got a new test, and the
+benches and cases are those of release 1.1. Only mutant 25 of the top's draw changes a
+partition's pins, and the top's mutant run has no bench that sees them. Each survivor is
+listed below with the reason that no bench can catch it and with what a test would need to
+see. A lock-step comparison of each survivor with the unmutated RTL (below) backs these
+reasons. The RTL is not changed to remove a survivor.
 
 
 Current draws
 -------------
 
-The figures come from the mutant check in the whole sign-off runs of the 1.12 GHz layouts,
-``plane_12`` for the partition and ``top_14`` for the top. Their RTL and benches are those of
-commit f3c219f, which gated the SRAM clocks, and no later commit changes them. We compared
-each configuration's ``mutants/mutants.csv`` with that of the other grade. The partition's
-tables are identical. The top's tables have the same mutants, changes and verdicts row for
-row, and differ only in the run that is named as failing first (``isp_reset`` at 1.06 GHz,
-``random_stalls`` with seed 1 at 1.12 GHz). Both checks pass at both levels, and coverage is
-100% of lines and branches in all four reports.
+The figures come from the mutant and coverage checks run alone on commit 3bf9512
+(``signoff run signoff/NAME.toml --only mutants,coverage``) in the four 1.06 GHz
+configurations, base and reject. The RTL and benches are those of commit f3c219f, which gated
+the SRAM clocks, and no later commit changes them. Each run's ``mutants/mutants.csv`` has the
+same mutants and verdicts, row for row, as the last whole sign-off run of release 1.1 in the same
+configuration, and the ``_fast`` configurations were not run again. In release 1.1 we
+compared the two grades' tables. The partition's are identical, and the top's differ only in
+the run that is named as failing first (``isp_reset`` at 1.06 GHz, ``random_stalls`` with
+seed 1 at 1.12 GHz). Both checks pass at both levels, and coverage is 100% of lines and
+branches in all four reports. The mutant check took 162 s for the partition and 291 s for the
+top on 4 cores.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +66,10 @@ row, and differ only in the run that is named as failing first (``isp_reset`` at
      - 20 of 20 (100%)
      - 6, 8, 25
      - none
+
+At a release the sign-off counts the design's own bench alone, which is the top-level
+testbench at both levels. Mutant 101 is caught by the partition bench only, so the partition
+then has 27 of 30 (90%) and 17 of 20 control mutants (85%), above the bars of 85% and 70%.
 
 The scores are those of release 1.0. Gating the SRAM clocks changed the text of the three
 SRAM wrappers, and with it the partition's draw. Mutants 9 and 103 of the draw before the
@@ -259,6 +268,87 @@ Top configurations
        the design. It survives for that reason alone.
 
 
+Lock-step comparison
+--------------------
+
+For release 1.2 we ran each survivor beside the unmutated RTL and compared their pins in
+every cycle. Each change was applied by hand, as the sign-off's table gives it, to a copy of
+the RTL outside the repository. The top's survivors lie in partition logic, so they were
+applied to the partition too. A scratch bench drove one ``merge_plane`` at its pins under the
+boundary rules, as the partition bench does, played the feed vectors of ``tests/cases/units``
+in a loop, and wrote every pin in every cycle. It also wrote the signal that each change acts
+on, to show that the runs reach it. The bench and the copies are not kept, because they serve
+this analysis only.
+
+Each build ran the same 21 runs of 300,000 cycles: three seeds, each with seven mixes of
+``merged_ready`` stalls (starting in 0 to 50% of cycles, 1 to 24 cycles long, one in thirty up
+to 600), feed gaps (0 to 30% of cycles) and core resets (none, or one every 2,500 to 10,000
+cycles on average, held low for 8 to 40 cycles at random times). The runs hold 6.3 million
+cycles, 749 core resets after power-up, 263,302 merged samples and 2.37 million cycles with
+all eight feed buffer entries in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 20 20
+
+   * - #
+     - Level
+     - Signal written
+     - Cycles in which it differed
+     - Cycles in which a pin differed
+   * - 3
+     - partition
+     - ``row_forward`` and the row engine's input
+     - 1,128,415
+     - 0
+   * - 8
+     - partition
+     - write request of transpose bank 0
+     - 2,164,785
+     - 0
+   * - 23
+     - partition
+     - ``compare_bank[0]``
+     - 2,110
+     - 0
+   * - 96
+     - partition
+     - feed buffer entry 0
+     - 1,497,074
+     - 0
+   * - 104
+     - partition
+     - write request of weight bank 1
+     - 1,179,809
+     - 0
+   * - 6
+     - top
+     - the divider's ``lead``
+     - 0
+     - 0
+   * - 8
+     - top
+     - none
+     -
+     - 0
+   * - 25
+     - top
+     - none
+     -
+     - after every reset, in all 21 runs
+
+``merged_sample`` was compared both with ``merged_valid`` and in every cycle, with the same
+result. Mutant 25 raised ``feed_ready`` one edge early after every reset, which shows that the
+comparison sees a change at the pins when there is one. The weight total at the divider was
+0 or had its leading one at bits 27 to 30 in every cycle, so mutant 6 was never reached, as
+its reason says. Mutant 23 changed its register only in runs with core resets, after a reset
+that fell on an enabled edge.
+
+The same changes on a copy of the reject revision's patched RTL, with its mutant 7 for the
+base's 6, gave the same result in the same 21 runs, in which the feed vectors carry reject
+flags. No pin changed but for mutant 25. Their own signals were not written there.
+
+
 Reject revision
 ---------------
 
@@ -268,11 +358,12 @@ the reject option on. The top-level testbench adds the run ``reject`` and plays 
 on the case ``workload_reject``, and the partition bench reads expected samples with the
 flagged frames dropped.
 
-The figures come from the reject configurations' whole sign-off runs on the same RTL and
-patches. The tables of ``merge_plane_reject`` and ``merge_plane_fast_reject`` are identical,
-and both reports give 100% of lines and branches. For the top we read
-``merge_engine_fast_reject`` alone, because no run of ``merge_engine_reject`` had written a
-table when we read them.
+The figures come from the runs of the mutant and coverage checks named under Current draws,
+in ``merge_plane_reject`` and ``merge_engine_reject``. Each table has the same mutants and
+verdicts, row for row, as release 1.1's whole sign-off run of ``merge_plane_reject`` and
+``merge_engine_fast_reject``, and the tables of ``merge_plane_reject`` and
+``merge_plane_fast_reject`` were identical in that release. All reports give 100% of lines and
+branches. The mutant check took 174 s for the partition and 303 s for the top.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +378,7 @@ table when we read them.
      - 18 of 20 (90%)
      - 3, 8, 23, 96, 104
      - 11 proved equivalent, 12 set aside
-   * - ``merge_engine_fast_reject``
+   * - ``merge_engine_reject``, ``merge_engine_fast_reject``
      - 27 of 30 (90%)
      - 20 of 20 (100%)
      - 7, 8, 25
