@@ -25,10 +25,23 @@ foreach macro_lib $arg(macro_libs) {
 # The platform bars the weak cells, scan flops and clock gates. Scan replaces every flop by an
 # SDFH after the floorplan, so flops without such a twin (the Q-output x4 flops, latches and
 # the asynchronous-reset flop, which only the reset synchronizer instantiates) are barred too.
-set_dont_use {
+set barred {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
   DFFHQx4* DFFLQx4* DHL* DLL* DFFASRHQN*
 }
+
+# SPARE MENU
+# With a menu (the kinds of the layout's spare cells), every other gate is barred as well, so
+# that a late change maps onto cells that spares provide. Flops and the SRAMs stay free.
+if {[info exists arg(menu)] && $arg(menu) ne ""} {
+  foreach cell [get_lib_cells *_ASAP7_75t_*] {
+    set name [get_name $cell]
+    if {![string match DFF* $name] && $name ni $arg(menu)} {
+      lappend barred $name
+    }
+  }
+}
+set_dont_use $barred
 
 # DESIGN
 set files {}
