@@ -71,10 +71,17 @@ if {$mode eq "func"} {
   set outside 3000
 }
 
+# The layout's repairs ask for more hold on the input paths than sign-off, because detailed
+# routing took about 11 ps from the scan input paths that the repair saw on global routes.
+set input_min 0
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set input_min [expr {-$::env(PORT_HOLD_MARGIN)}]
+}
+
 # FEED AND CONFIGURATION
 set feed_inputs [get_ports {feed_valid feed_sample* feed_tile_start feed_frame_start feed_last_tile feed_reject cfg_*}]
 set_input_delay {*}$core -max $outside $feed_inputs
-set_input_delay {*}$core -min 0 $feed_inputs
+set_input_delay {*}$core -min $input_min $feed_inputs
 set_output_delay {*}$core -max $outside [get_ports feed_ready]
 set_output_delay {*}$core -min 0 [get_ports feed_ready]
 
@@ -83,15 +90,15 @@ set merged_outputs [get_ports {merged_valid merged_sample* merged_tile_start mer
 set_output_delay {*}$core -max $outside $merged_outputs
 set_output_delay {*}$core -min 0 $merged_outputs
 set_input_delay {*}$core -max $outside [get_ports merged_ready]
-set_input_delay {*}$core -min 0 [get_ports merged_ready]
+set_input_delay {*}$core -min $input_min [get_ports merged_ready]
 
 # RESET
 # The top synchronizes the reset and drives it from a register, so it is an ordinary input here.
 set_input_delay {*}$core -max $outside [get_ports rst_core_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$core -min $input_min [get_ports rst_core_n]
 
 # SCAN
 set_input_delay {*}$core -max $outside [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min $input_min [get_ports scan_in*]
 set_output_delay {*}$core -max $outside [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

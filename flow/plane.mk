@@ -25,6 +25,21 @@ PLANE_DENSITY := 0.62
 # Optional script sourced after the constraints
 PLANE_PLACE_HOOK ?=
 
+# SPARE CELL SETTINGS
+# Pools: name, the cells whose box each covers, and its cells and counts. The pool at the
+# accumulator serves the contribution registers, the one at the sequencer the flag pipeline
+# beside its tag registers. The spread: share of the placed cells, and the macro pairs whose
+# channel mouths it keeps clear.
+PLANE_SPARE_POOLS := \
+  {pool u_accumulator.contrib_* {NOR2x1 132 AND2x2 14 INVx1 6 INVx3 2 AO22x1 5 OR2x2 2 NAND2x1 2 \
+    BUFx4 4 BUFx2 4 HB1xp67 8 SDFHx1 6}} \
+  {seq {u_sequencer.current_tag* u_sequencer.previous_tag*} {AND2x2 10 AO22x1 4 INVx1 4 NOR2x1 2 \
+    OR2x2 2 NAND2x1 2 BUFx2 2 HB1xp67 2 SDFHx1 4}}
+PLANE_SPARE_SHARE := 0.01
+PLANE_SPARE_CHANNELS := *wbank0* *sbank0* *wbank1* *sbank1*
+# Clearance from a macro, um
+PLANE_SPARE_CLEARANCE := 3.0
+
 # CLOCK TREE AND REPAIR SETTINGS
 # Upper levels of the clock tree
 PLANE_CLOCK_LAYERS := M4-M5
@@ -37,6 +52,9 @@ PLANE_CLOCK_SKEW := 30
 PLANE_CTS_SETUP_MARGIN := 6
 PLANE_SETUP_MARGIN := 0
 PLANE_HOLD_MARGIN := 15
+# Extra hold margin on the input ports' paths, which detailed routing cut by about 11 ps from
+# the repair's figure on global routes (release 1.1's scan_in[0] path, +3.0 ps at sign-off)
+PLANE_PORT_HOLD_MARGIN := 12
 
 # ROUTING SETTINGS
 # Share of each layer kept back in global routing
@@ -58,6 +76,7 @@ plane_settings = $(LAYOUT_TOOL) $(LAYOUT_VERSION) $(plane_env)
 plane_corner_env = $(plane_env) SLOW_LIB_FILES="$(strip $(call plane_libs,SS))" \
   FAST_LIB_FILES="$(strip $(call plane_libs,FF))" CLOCK_LAYERS=$(PLANE_CLOCK_LAYERS) \
   SETUP_MARGIN=$(PLANE_SETUP_MARGIN) HOLD_MARGIN=$(PLANE_HOLD_MARGIN)
+plane_repair_env = PORT_HOLD_MARGIN=$(PLANE_PORT_HOLD_MARGIN)
 plane_corner_settings = $(LAYOUT_TOOL) $(LAYOUT_VERSION) $(plane_corner_env)
 
 # STAGES
@@ -109,23 +128,36 @@ $(PLANE_DIR)/5_place.odb: $(call stamp,plane-place)
 # their dates again once the stage has run.
 $(PLANE_DIR)/5_place.def $(PLANE_DIR)/5_place.v $(PLANE_DIR)/5_place.png: $(PLANE_DIR)/5_place.odb ;
 
+# Spare cells go in after global placement, ahead of the chains and the clock tree.
+plane_spare_env = SPARE_POOLS="$(PLANE_SPARE_POOLS)" \
+  SPARE_SPREAD_SHARE=$(PLANE_SPARE_SHARE) SPARE_CHANNEL_PAIRS="$(PLANE_SPARE_CHANNELS)" \
+  SPARE_KEEP_OUT_GROUPS= SPARE_MACRO_CLEARANCE=$(PLANE_SPARE_CLEARANCE) SPARE_CLOCKS=clk_core
+$(call stamp,plane-spares): flow/spares.tcl $(PLANE_DIR)/5_place.odb
+$(call stamp,plane-spares): STAGE_SETTINGS = $(plane_settings) $(plane_spare_env)
+$(PLANE_DIR)/5_spares.odb: $(call stamp,plane-spares)
+	@echo "layout: partition spare cells"
+	@$(plane_env) $(plane_spare_env) INPUT_DB=$(PLANE_DIR)/5_place.odb OUTPUT_DB=$@ \
+	  $(call run_layout,flow/spares.tcl,$(PLANE_DIR)/5_spares.log)
+	@grep '^SPARES' $(PLANE_DIR)/5_spares.log | grep -v 'SPARES cell'
+
 # The chains are stitched by the placed flops' places, and their order is written for the
 # scan shift simulation.
-$(call stamp,plane-stitch): flow/plane/scan_stitch.tcl flow/pin_rows.tcl $(PLANE_DIR)/5_place.odb
+$(call stamp,plane-stitch): flow/plane/scan_stitch.tcl flow/pin_rows.tcl $(PLANE_DIR)/5_spares.odb
 $(call stamp,plane-stitch): STAGE_SETTINGS = $(plane_settings)
 $(PLANE_DIR)/6_stitch.odb: $(call stamp,plane-stitch)
 	@echo "layout: partition scan chains"
-	@$(plane_env) INPUT_DB=$(PLANE_DIR)/5_place.odb OUTPUT_DB=$@ \
+	@$(plane_env) INPUT_DB=$(PLANE_DIR)/5_spares.odb OUTPUT_DB=$@ \
 	  OUTPUT_CHAINS=$(PLANE_DIR)/scan_chains.txt \
 	  $(call run_layout,flow/plane/scan_stitch.tcl,$(PLANE_DIR)/6_stitch.log)
 
 $(PLANE_DIR)/scan_chains.txt: $(PLANE_DIR)/6_stitch.odb ;
 
 $(call stamp,plane-cts): flow/plane/cts.tcl flow/plane/report_stage.tcl $(PLANE_DIR)/6_stitch.odb
-$(call stamp,plane-cts): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_CLOCK_SKEW) $(PLANE_CTS_SETUP_MARGIN)
+$(call stamp,plane-cts): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_CLOCK_SKEW) $(PLANE_CTS_SETUP_MARGIN) \
+  $(plane_repair_env)
 $(PLANE_DIR)/7_cts.odb: $(call stamp,plane-cts)
 	@echo "layout: partition clock tree"
-	@$(plane_corner_env) CLOCK_SKEW=$(PLANE_CLOCK_SKEW) SETUP_MARGIN=$(PLANE_CTS_SETUP_MARGIN) \
+	@$(plane_corner_env) $(plane_repair_env) CLOCK_SKEW=$(PLANE_CLOCK_SKEW) SETUP_MARGIN=$(PLANE_CTS_SETUP_MARGIN) \
 	  INPUT_DB=$(PLANE_DIR)/6_stitch.odb OUTPUT_DB=$@ \
 	  $(call run_layout,flow/plane/cts.tcl,$(PLANE_DIR)/7_cts.log)
 
@@ -134,11 +166,11 @@ $(PLANE_DIR)/7_cts.odb: $(call stamp,plane-cts)
 # so that the router can be run again from the global routes.
 $(call stamp,plane-grt): flow/plane/global_route.tcl flow/plane/load_corners.tcl \
   flow/plane/report_stage.tcl $(PLANE_DIR)/7_cts.odb
-$(call stamp,plane-grt): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_LAYER_ADJUSTMENTS)
+$(call stamp,plane-grt): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_LAYER_ADJUSTMENTS) $(plane_repair_env)
 $(PLANE_DIR)/8_grt.odb: $(call stamp,plane-grt)
 	@mkdir -p $(PLANE_DIR)/reports
 	@echo "layout: partition global route"
-	@$(plane_corner_env) LAYER_ADJUSTMENTS="$(PLANE_LAYER_ADJUSTMENTS)" \
+	@$(plane_corner_env) $(plane_repair_env) LAYER_ADJUSTMENTS="$(PLANE_LAYER_ADJUSTMENTS)" \
 	  INPUT_DB=$(PLANE_DIR)/7_cts.odb OUTPUT_DB=$@ REPORT_DIR=$(PLANE_DIR)/reports \
 	  $(call run_layout,flow/plane/global_route.tcl,$(PLANE_DIR)/8_grt.log)
 

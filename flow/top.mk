@@ -28,6 +28,13 @@ TOP_LAYERS := M2-M7
 TOP_DENSITY := 0.60
 TOP_PLACE_HOOK ?=
 
+# SPARE CELL SETTINGS
+# Share of the top's placed cells, the macros whose block (with its channels) stays clear, and
+# the clearance from any macro, um
+TOP_SPARE_SHARE := 0.01
+TOP_SPARE_KEEP_OUT := merge_plane fakeram7_256x256
+TOP_SPARE_CLEARANCE := 3.0
+
 # CLOCK TREE AND REPAIR SETTINGS
 TOP_CLOCK_LAYERS := M4-M7
 TOP_CLOCK_SKEW := 30
@@ -110,13 +117,26 @@ $(TOP_DIR)/5_place.odb: $(call stamp,top-place)
 # dates again once the stage has run and remakes what follows from them.
 $(TOP_DIR)/5_place.def $(TOP_DIR)/5_place.v $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb ;
 
+# Spare cells go in after global placement, ahead of the chains and the clock tree, clear of
+# the partitions, the line buffers and the channels among them.
+top_spare_env = SPARE_POOLS= SPARE_SPREAD_SHARE=$(TOP_SPARE_SHARE) \
+  SPARE_CHANNEL_PAIRS= SPARE_KEEP_OUT_GROUPS="$(TOP_SPARE_KEEP_OUT)" \
+  SPARE_MACRO_CLEARANCE=$(TOP_SPARE_CLEARANCE) SPARE_CLOCKS="clk_core clk_isp"
+$(call stamp,top-spares): flow/spares.tcl $(TOP_DIR)/5_place.odb
+$(call stamp,top-spares): STAGE_SETTINGS = $(top_settings) $(top_spare_env)
+$(TOP_DIR)/5_spares.odb: $(call stamp,top-spares)
+	@echo "layout: top spare cells"
+	@$(top_env) $(top_spare_env) INPUT_DB=$(TOP_DIR)/5_place.odb OUTPUT_DB=$@ \
+	  $(call run_layout,flow/spares.tcl,$(TOP_DIR)/5_spares.log)
+	@grep '^SPARES' $(TOP_DIR)/5_spares.log | grep -v 'SPARES cell'
+
 # The chains are stitched by the placed flops' places, and their order is written for the
 # scan shift simulation.
-$(call stamp,top-stitch): flow/top/scan_stitch.tcl flow/pin_rows.tcl $(TOP_DIR)/5_place.odb $(TOP_PLANE_VIEWS)
+$(call stamp,top-stitch): flow/top/scan_stitch.tcl flow/pin_rows.tcl $(TOP_DIR)/5_spares.odb $(TOP_PLANE_VIEWS)
 $(call stamp,top-stitch): STAGE_SETTINGS = $(top_settings)
 $(TOP_DIR)/6_stitch.odb: $(call stamp,top-stitch)
 	@echo "layout: top scan chains"
-	@$(top_env) INPUT_DB=$(TOP_DIR)/5_place.odb OUTPUT_DB=$@ \
+	@$(top_env) INPUT_DB=$(TOP_DIR)/5_spares.odb OUTPUT_DB=$@ \
 	  OUTPUT_CHAINS=$(TOP_DIR)/scan_chains.txt \
 	  $(call run_layout,flow/top/scan_stitch.tcl,$(TOP_DIR)/6_stitch.log)
 

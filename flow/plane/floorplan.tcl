@@ -109,14 +109,6 @@ create_blockage -max_density 40 -region [list $channel_left [expr {$pair1_top - 
 create_blockage -max_density 40 -region [list $channel_left [expr {$north_y - $mouth_depth}] \
   $channel_right [expr {$north_y + $mouth_depth}]]
 
-# ECO AREA
-# Spare room for the reject change between the two mouths, beside the write-back logic.
-# A soft blockage keeps global placement out and lets the change legalize new cells into it.
-set eco_height 15.0
-set eco_middle [expr {($pair1_top + $north_y) / 2.0}]
-create_blockage -soft -region [list $channel_left [expr {$eco_middle - $eco_height / 2.0}] \
-  $channel_right [expr {$eco_middle + $eco_height / 2.0}]]
-
 # ROUTING LAYERS
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 

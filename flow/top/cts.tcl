@@ -78,7 +78,8 @@ proc fast_arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Nets of the tree that reach the clk_core port through buffers and pairs of inverters alone
+# Nets of the tree that reach the clk_core port through buffers and pairs of inverters alone,
+# the tree builder's clock inverters (CKINVDC) among them
 proc free_running {net port} {
   set inverted 0
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -90,7 +91,7 @@ proc free_running {net port} {
       return 0
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![string match BUF* $master]} {
       return 0
@@ -106,7 +107,7 @@ set target [expr {$mean - $::env(SRAM_CLOCK_ADVANCE) - 50.0}]
 set candidates {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   if {![free_running $net clk_core]} {
