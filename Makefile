@@ -179,8 +179,29 @@ $(REJECT_PLANE_SYNTH): $(call stamp,synth-$(PLANE)-reject)
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|Warning' $(@D)/synth.log || true
 
-.PHONY: synth-reject
+# For the metal-only revision the patched RTL is synthesized again with every logic cell off
+# the spare menu barred, so that the netlist patch takes its cones from cells that the base's
+# spares provide. Sign-off compares with the ordinary synthesis above.
+SPARE_MENU := INVx1 INVx3 BUFx2 BUFx4 NAND2x1 NOR2x1 AND2x2 OR2x2 XOR2x1 XNOR2x1 \
+  AO21x1 AOI21x1 AO22x1 AOI22x1 OA21x2 OAI21x1
+REJECT_PLANE_MENU_SYNTH_DIR = $(BUILD)/$(PLANE)_reject/synth_menu
+REJECT_PLANE_MENU_SYNTH := $(REJECT_PLANE_MENU_SYNTH_DIR)/$(PLANE).v
+# Tie cells stay free too, because synthesis needs one for its constants.
+SPARE_MENU_ARGS = menu "$(foreach cell,$(SPARE_MENU) TIELOx1 TIEHIx1,$(cell)_ASAP7_75t_R)"
+
+$(call stamp,synth-$(PLANE)-reject-menu): $(call stamp,reject-src) $(REJECT_SRC)/applied designs/$(PLANE)_reject.json \
+  $(PLANE_SDC) $(PLANE_MACRO_LIBS) $(TOOLS_FILES)
+$(call stamp,synth-$(PLANE)-reject-menu): STAGE_SETTINGS = $(SYNTH_VERSION) $(PLANE_SYNTH_ARGS) $(SYNTH_ARGS) \
+  $(SPARE_MENU_ARGS) $(CLK_CORE_PERIOD)
+$(REJECT_PLANE_MENU_SYNTH): $(call stamp,synth-$(PLANE)-reject-menu)
+	mkdir -p $(@D)
+	printf '%s\n' $(call design_files,designs/$(PLANE)_reject.json) > $(@D)/files.f
+	$(SYNTH) $(PLANE_SYNTH_ARGS) $(SYNTH_ARGS) $(SPARE_MENU_ARGS) out $(@D) files $(@D)/files.f > $(@D)/synth.log 2>&1 \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+
+.PHONY: synth-reject synth-reject-menu
 synth-reject: $(REJECT_PLANE_SYNTH)
+synth-reject-menu: $(REJECT_PLANE_MENU_SYNTH)
 
 # The revision's routed partition against its patched RTL, as for the base
 REJECT_PLANE_FINAL_NETLIST = $(BUILD)/$(PLANE)_reject/layout/final.v

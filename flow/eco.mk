@@ -9,92 +9,94 @@ ECO_MK := 1
 include flow/plane.mk
 
 REJECT_PLANE_SYNTH ?= build/merge_plane_reject/synth/merge_plane.v
+REJECT_PLANE_MENU_SYNTH ?= build/merge_plane_reject/synth_menu/merge_plane.v
 REJECT_DIR ?= build/merge_plane_reject/layout
 REJECT_TOP_DIR ?= build/merge_engine_reject/layout
 TOP_DIR ?= build/merge_engine/layout
 
 # PATCH SETTINGS
-# Prefix of the new cells' and nets' names
+# Prefix of the new nets' names
 ECO_PREFIX := reject
-# Wire, um, that a new cell may add to sit in the reserved area
-ECO_DETOUR := 10
+# Farthest that a spare may stand from a new cell's ideal place, um. About 12 ps of wire at SS
+# on M2 and M3, against 92 ps of slack on the write-back into the sum banks at placement.
+ECO_SPARE_BOUND := 40
 
-eco_env = $(plane_corner_env) PATCH=$(REJECT_DIR)/patch.tcl ECO_DETOUR=$(ECO_DETOUR) \
+eco_env = $(plane_corner_env) PATCH=$(REJECT_DIR)/patch.tcl ECO_SPARE_BOUND=$(ECO_SPARE_BOUND) \
   LAYER_ADJUSTMENTS="$(PLANE_LAYER_ADJUSTMENTS)"
-eco_settings = $(plane_corner_settings) $(ECO_DETOUR) $(PLANE_LAYER_ADJUSTMENTS)
+eco_settings = $(plane_corner_settings) $(ECO_SPARE_BOUND) $(PLANE_LAYER_ADJUSTMENTS)
 
 # NETLIST PATCH
-# The new netlist's changed cones against the netlist of the routed base
-$(call stamp,eco-netlist): flow/eco/netlist_patch.py $(REJECT_PLANE_SYNTH) $(PLANE_DIR)/final.v
+# The changed cones, from the revision synthesized on the spare menu, against the netlist of
+# the routed base
+$(call stamp,eco-netlist): flow/eco/netlist_patch.py $(REJECT_PLANE_MENU_SYNTH) $(PLANE_DIR)/final.v
 $(call stamp,eco-netlist): STAGE_SETTINGS = $(call plane_libs,SS) $(ECO_PREFIX)
 $(REJECT_DIR)/patch.tcl: $(call stamp,eco-netlist)
 	@mkdir -p $(@D)
 	@echo "eco: netlist patch"
-	@$(call run_logged,python3 flow/eco/netlist_patch.py --new $(REJECT_PLANE_SYNTH) \
+	@$(call run_logged,python3 flow/eco/netlist_patch.py --new $(REJECT_PLANE_MENU_SYNTH) \
 	  --base $(PLANE_DIR)/final.v $(foreach lib,$(call plane_libs,SS),--liberty $(lib)) \
 	  --prefix $(ECO_PREFIX) --out $@,$(REJECT_DIR)/patch.log)
 	@grep -v '^PATCH changed' $(REJECT_DIR)/patch.log
 
-# STAGES
-$(call stamp,eco-patch): flow/eco/patch.tcl $(REJECT_DIR)/patch.tcl $(PLANE_DIR)/final.odb \
-  $(PLANE_DIR)/scan_chains.txt
+# SPARES
+# The new cells take spares of the base. No cell is added, removed, moved or resized, so the
+# scan chains are the base's.
+$(call stamp,eco-patch): flow/eco/spare_patch.tcl $(REJECT_DIR)/patch.tcl $(PLANE_DIR)/final.odb
 $(call stamp,eco-patch): STAGE_SETTINGS = $(eco_settings)
 $(REJECT_DIR)/1_patch.odb: $(call stamp,eco-patch)
-	@echo "eco: cones, new registers and scan chains"
+	@echo "eco: the change on spare cells"
 	@$(eco_env) INPUT_DB=$(PLANE_DIR)/final.odb OUTPUT_DB=$@ \
-	  INPUT_CHAINS=$(PLANE_DIR)/scan_chains.txt OUTPUT_CHAINS=$(REJECT_DIR)/scan_chains.txt \
-	  OUTPUT_TOUCHED=$(REJECT_DIR)/1_touched.txt OUTPUT_NEW_CELLS=$(REJECT_DIR)/1_new_cells.txt \
-	  $(call run_layout,flow/eco/patch.tcl,$(REJECT_DIR)/1_patch.log)
+	  OUTPUT_TOUCHED=$(REJECT_DIR)/1_touched.txt OUTPUT_USED=$(REJECT_DIR)/spares_used.txt \
+	  OUTPUT_VERILOG=$(REJECT_DIR)/1_patch.v OUTPUT_DEF=$(REJECT_DIR)/1_patch.def FILL_CELLS="$(PLANE_FILL_CELLS)" \
+	  $(call run_layout,flow/eco/spare_patch.tcl,$(REJECT_DIR)/1_patch.log)
+	@grep '^ECO' $(REJECT_DIR)/1_patch.log | grep -v '^ECO reject_'
 
-$(REJECT_DIR)/scan_chains.txt $(REJECT_DIR)/1_touched.txt $(REJECT_DIR)/1_new_cells.txt: $(REJECT_DIR)/1_patch.odb ;
+$(REJECT_DIR)/1_touched.txt $(REJECT_DIR)/spares_used.txt $(REJECT_DIR)/1_patch.v $(REJECT_DIR)/1_patch.def: \
+  $(REJECT_DIR)/1_patch.odb ;
 
-$(call stamp,eco-place): flow/eco/place.tcl flow/plane/load_corners.tcl flow/plane/report_stage.tcl \
-  $(REJECT_DIR)/1_patch.odb $(REJECT_DIR)/1_touched.txt $(REJECT_DIR)/1_new_cells.txt
-$(call stamp,eco-place): STAGE_SETTINGS = $(eco_settings)
-$(REJECT_DIR)/2_place.odb: $(call stamp,eco-place)
-	@echo "eco: placement and repair of the change"
-	@$(eco_env) INPUT_DB=$(REJECT_DIR)/1_patch.odb OUTPUT_DB=$@ \
-	  INPUT_TOUCHED=$(REJECT_DIR)/1_touched.txt INPUT_NEW_CELLS=$(REJECT_DIR)/1_new_cells.txt \
-	  OUTPUT_TOUCHED=$(REJECT_DIR)/2_touched.txt OUTPUT_NEW_CELLS=$(REJECT_DIR)/2_new_cells.txt \
-	  $(call run_layout,flow/eco/place.tcl,$(REJECT_DIR)/2_place.log)
+$(REJECT_DIR)/scan_chains.txt: $(PLANE_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(REJECT_DIR)/2_touched.txt $(REJECT_DIR)/2_new_cells.txt: $(REJECT_DIR)/2_place.odb ;
-
+# ROUTING
+# The touched nets lose their wires and are routed again on the base's routing.
 $(call stamp,eco-grt): flow/eco/global_route.tcl flow/plane/load_corners.tcl flow/plane/report_stage.tcl \
-  $(REJECT_DIR)/2_place.odb $(REJECT_DIR)/2_touched.txt
+  $(REJECT_DIR)/1_patch.odb $(REJECT_DIR)/1_touched.txt
 $(call stamp,eco-grt): STAGE_SETTINGS = $(eco_settings)
-$(REJECT_DIR)/3_grt.odb: $(call stamp,eco-grt)
+$(REJECT_DIR)/2_grt.odb: $(call stamp,eco-grt)
 	@mkdir -p $(REJECT_DIR)/reports
 	@echo "eco: global route of the touched nets"
-	@$(eco_env) INPUT_DB=$(REJECT_DIR)/2_place.odb OUTPUT_DB=$@ REPORT_DIR=$(REJECT_DIR)/reports \
-	  INPUT_TOUCHED=$(REJECT_DIR)/2_touched.txt \
-	  $(call run_layout,flow/eco/global_route.tcl,$(REJECT_DIR)/3_grt.log)
+	@$(eco_env) INPUT_DB=$(REJECT_DIR)/1_patch.odb OUTPUT_DB=$@ REPORT_DIR=$(REJECT_DIR)/reports \
+	  INPUT_TOUCHED=$(REJECT_DIR)/1_touched.txt \
+	  $(call run_layout,flow/eco/global_route.tcl,$(REJECT_DIR)/2_grt.log)
 
-$(call stamp,eco-route): flow/plane/route.tcl flow/plane/load_corners.tcl $(REJECT_DIR)/3_grt.odb
+$(call stamp,eco-route): flow/plane/route.tcl flow/plane/load_corners.tcl $(REJECT_DIR)/2_grt.odb
 $(call stamp,eco-route): STAGE_SETTINGS = $(eco_settings)
-$(REJECT_DIR)/4_route.odb: $(call stamp,eco-route)
+$(REJECT_DIR)/3_route.odb: $(call stamp,eco-route)
 	@echo "eco: detailed route"
-	@$(eco_env) INPUT_DB=$(REJECT_DIR)/3_grt.odb OUTPUT_DB=$@ REPORT_DIR=$(REJECT_DIR)/reports \
-	  $(call run_layout,flow/plane/route.tcl,$(REJECT_DIR)/4_route.log)
+	@$(eco_env) INPUT_DB=$(REJECT_DIR)/2_grt.odb OUTPUT_DB=$@ REPORT_DIR=$(REJECT_DIR)/reports \
+	  $(call run_layout,flow/plane/route.tcl,$(REJECT_DIR)/3_route.log)
 
 # FINAL DATABASE
 # The base's own final stage: fill, database, DEF, netlist and extraction
 $(call stamp,eco-final): flow/plane/final.tcl flow/plane/load_corners.tcl flow/plane/report_stage.tcl \
-  $(REJECT_DIR)/4_route.odb
+  $(REJECT_DIR)/3_route.odb
 $(call stamp,eco-final): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_FILL_CELLS)
 $(REJECT_DIR)/final.odb: $(call stamp,eco-final)
 	@echo "eco: final database"
 	@$(plane_corner_env) FILL_CELLS="$(PLANE_FILL_CELLS)" \
-	  INPUT_DB=$(REJECT_DIR)/4_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(REJECT_DIR)/final.def \
+	  INPUT_DB=$(REJECT_DIR)/3_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(REJECT_DIR)/final.def \
 	  OUTPUT_VERILOG=$(REJECT_DIR)/final.v OUTPUT_SPEF=$(REJECT_DIR)/final.spef \
 	  $(call run_layout,flow/plane/final.tcl,$(REJECT_DIR)/final.log)
 
 $(REJECT_DIR)/final.def $(REJECT_DIR)/final.v $(REJECT_DIR)/final.spef: $(REJECT_DIR)/final.odb ;
 
-# The change's own paths on the extracted wires
-$(REJECT_DIR)/change_paths.log: flow/eco/report.tcl $(REJECT_DIR)/final.odb $(REJECT_DIR)/final.spef
+# The change's own paths on the extracted wires, at both speed grades
+$(REJECT_DIR)/change_paths.log: flow/eco/report.tcl $(REJECT_DIR)/final.odb $(REJECT_DIR)/final.spef \
+  $(REJECT_DIR)/spares_used.txt
 	@echo "eco: paths of the change"
 	@$(eco_env) INPUT_DB=$(REJECT_DIR)/final.odb INPUT_SPEF=$(REJECT_DIR)/final.spef \
+	  INPUT_USED=$(REJECT_DIR)/spares_used.txt CHANGE_PERIODS="943 892" \
 	  $(call run_layout,flow/eco/report.tcl,$@)
 	@grep '^CHANGE' $@
 
@@ -161,10 +163,9 @@ $(REJECT_TOP_DIR)/route_start.def: $(TOP_DIR)/9_route.odb flow/eco/route_def.tcl
 	@INPUT_DB=$< OUTPUT_DEF=$@ $(call run_layout,flow/eco/route_def.tcl,$(REJECT_TOP_DIR)/route_start.log)
 
 # TARGETS
-.PHONY: reject-patch reject-place reject-route reject-plane-final reject-top-final reject-final
+.PHONY: reject-patch reject-route reject-plane-final reject-top-final reject-final
 reject-patch: $(REJECT_DIR)/1_patch.odb
-reject-place: $(REJECT_DIR)/2_place.odb
-reject-route: $(REJECT_DIR)/4_route.odb
+reject-route: $(REJECT_DIR)/3_route.odb
 reject-plane-final: $(REJECT_DIR)/final.def $(REJECT_DIR)/final.gds $(REJECT_DIR)/final.png $(REJECT_VIEWS) \
   $(REJECT_DIR)/final.spef $(REJECT_DIR)/scan_chains.txt $(REJECT_DIR)/change_paths.log
 reject-top-final: $(REJECT_TOP_DIR)/final.gds $(REJECT_TOP_DIR)/route_start.def

@@ -13,8 +13,10 @@ gds = "build/merge_engine_reject/layout/final.gds"
 # base top's own file, so the start is the base top's routed layout before fill.
 [frozen]
 start = "build/merge_engine_reject/layout/route_start.def"
-keep = ["netlist", "placement", "clock_tree"]
-reason = "the top's logic does not change with the reject revision, which replaces only the partition's views and GDS"
+# base_layers is judged in the partition's reject configurations only: this start has no fill,
+# so every filler of the final layout would count as a change of the base layers.
+keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the top's logic, cells, pins and outline do not change with the reject revision, which replaces only the partition's views and GDS"
 
 # MODES
 [[mode]]

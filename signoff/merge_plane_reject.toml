@@ -7,16 +7,21 @@ def = "build/merge_plane_reject/layout/final.def"
 gds = "build/merge_plane_reject/layout/final.gds"
 
 # FROZEN BASE
-# The revision is an ECO on the routed base partition: its pins and outline stay, and its
-# clock tree gains only the leaves of the three new flops.
+# The revision is a metal-only change on the routed base partition's spare cells: the same
+# cells in the same places, fill included, with the base's pins, outline and clock tree.
 [frozen]
 start = "build/merge_plane/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_sequencer.current_reject$_SDFFE_PP0P_", "u_sequencer.previous_reject$_SDFFE_PP0P_", "u_sequencer.acc_reject$_SDFFE_PP0P_"]
-reason = "the three flops that carry the reject flag are new sinks, each on an existing leaf net of the tree that clocks its neighbours"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the reject revision is a respin of the metal masks alone, so the base layers and the clock tree's cells, places and sinks stay as in the base"
 
 # CHANGE
-# At most 200 cells added or resized, and at most 1% of the base's 32,007 placed cells moved
+# No cell added, removed, resized or moved, beside the specification's ECO limits of at most
+# 200 cells added or resized and at most 1% of the base's placed cells moved
+[[goal]]
+figure = "cells_touched"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0
+
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized"
@@ -24,7 +29,7 @@ max = 200
 
 [[goal]]
 figure = "cells_moved"
-max = 320
+max = 327
 
 # MODES
 [[mode]]

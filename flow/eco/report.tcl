@@ -15,10 +15,20 @@ foreach rewire $patch_rewired {
   lassign $rewire inst_name pin
   lappend ends "[escaped $inst_name]/$pin"
 }
+# The new registers are spare flops under their spare names.
+set spare_of [dict create]
+set used [open $::env(INPUT_USED)]
+foreach line [lrange [split [read $used] "\n"] 1 end] {
+  if {[llength $line] == 4} {
+    dict set spare_of [lindex $line 0] [lindex $line 1]
+  }
+}
+close $used
 set starts {}
 foreach flop $patch_flops {
-  lappend ends "[escaped [lindex $flop 0]]/D"
-  lappend starts "[escaped [lindex $flop 0]]/CLK"
+  set name [dict get $spare_of [lindex $flop 0]]
+  lappend ends "[escaped $name]/D"
+  lappend starts "[escaped $name]/CLK"
 }
 set end_pins [get_pins $ends]
 set start_pins [get_pins $starts]
@@ -36,12 +46,17 @@ proc worst {kind corner args} {
   }
   return [tcl::mathfunc::min {*}$slacks]
 }
-foreach {kind corner check} {max slow setup min fast hold} {
-  puts [format "CHANGE %s at %s: %.1f ps into the change, %.1f ps from the new registers" $check $corner \
-    [worst $kind $corner -to $end_pins] [worst $kind $corner -from $start_pins]]
-}
-
-foreach {kind corner} {max slow min fast} {
-  report_checks -path_delay $kind -corner $corner -to $end_pins -format full_clock_expanded
-  report_checks -path_delay $kind -corner $corner -from $start_pins -format full_clock_expanded
+# Both speed grades, each with the constraints read again at its period
+foreach period $::env(CHANGE_PERIODS) {
+  set ::env(CLK_CORE_PERIOD) $period
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports scan_en]
+  foreach {kind corner check} {max slow setup min fast hold} {
+    puts [format "CHANGE %d ps, %s at %s: %.1f ps into the change, %.1f ps from the new registers" $period \
+      $check $corner [worst $kind $corner -to $end_pins] [worst $kind $corner -from $start_pins]]
+  }
+  foreach {kind corner} {max slow min fast} {
+    report_checks -path_delay $kind -corner $corner -to $end_pins -format full_clock_expanded
+    report_checks -path_delay $kind -corner $corner -from $start_pins -format full_clock_expanded
+  }
 }
