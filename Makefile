@@ -203,8 +203,17 @@ $(REJECT_PLANE_MENU_SYNTH): $(call stamp,synth-$(PLANE)-reject-menu)
 synth-reject: $(REJECT_PLANE_SYNTH)
 synth-reject-menu: $(REJECT_PLANE_MENU_SYNTH)
 
-# The revision's routed partition against its patched RTL, as for the base
-REJECT_PLANE_FINAL_NETLIST = $(BUILD)/$(PLANE)_reject/layout/final.v
+# The revision's routed partition against its patched RTL, as for the base. The used spare
+# flops keep their spare names in the layout, and the proof reads a copy of the netlist in
+# which they take the names of the registers that they hold, since its hints name them so.
+REJECT_PLANE_LAYOUT_NETLIST = $(BUILD)/$(PLANE)_reject/layout/final.v
+REJECT_PLANE_FINAL_NETLIST = $(BUILD)/equiv/$(PLANE)_reject-named/final.v
+
+$(REJECT_PLANE_FINAL_NETLIST): $(REJECT_PLANE_LAYOUT_NETLIST) $(BUILD)/$(PLANE)_reject/layout/spares_used.txt \
+  flow/eco/name_spares.py
+	mkdir -p $(@D)
+	python3 flow/eco/name_spares.py --used $(BUILD)/$(PLANE)_reject/layout/spares_used.txt \
+	  --netlist $< --out $@
 
 $(call stamp,equiv-$(PLANE)-reject-final): $(REJECT_PLANE_FINAL_NETLIST) $(REJECT_PLANE_SYNTH) $(REJECT_SRC)/applied \
   $(TOOLS_FILES)
