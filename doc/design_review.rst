@@ -308,8 +308,10 @@ command's rules by a reviewer with no part in them.
        worse in flat timing (``plane_06``), and no cell can be added to mend it. The plan holds
        the other nets only if timing needs it, which is found after the route.
      - medium
-     - Every net whose pins did not change, the clock nets first, is held as special wiring
-       from the start, and only the changed nets are routed and spliced into the DEF.
+     - The stage routes the changed nets on the base's routed database and the run record
+       counts the nets whose wires moved though their pins did not. Those nets are held as
+       special wiring, routed apart and spliced into the DEF, where hold at FF or the frozen
+       check needs it.
      - Hold at FF in the partition's reject configurations at both grades, and the project's
        flat check on the reject revision, each against the base's figure.
    * - S8
@@ -331,15 +333,17 @@ command's rules by a reviewer with no part in them.
        net is an inverter, a NAND2 or AND2 with both inputs on one net is an inverter or a
        buffer, and an AOI21 with one input tied is a NOR2.
      - low
-     - The netlist patch tries such equivalent free spares before it stops, and the ECO notes
-       state that a stop after tape-out of the base means an all-layer revision.
-     - A netlist patch test in ``tests/cases/`` with the pool's NOR2 cells used up.
+     - Not done in this release. The stage stops and names the kind that ran out, and the
+       ECO notes state that a stop after the base's tape-out means an all-layer revision.
+     - Open.
    * - S10
      - Every spare flop at the top joins ``clk_core``, while the top's egress FIFO read side
        and its own chains run on ``clk_isp``. A late fix on the ISP side has no spare flop.
      - low
-     - The clusters in the egress logic's region take ``clk_isp`` for their flop, which then
-       joins a ``clk_isp`` chain, since the stitch sorts flops by their clock port.
+     - Each clock that no cluster's flop takes gets one more cluster at the free point nearest
+       to the middle of its flops, and that cluster's flop takes the clock. At the top one
+       cluster stands beside the egress FIFO's ``clk_isp`` flops, and the stitch puts its flop
+       in the ``clk_isp`` chain.
      - The top's scan shift check through every chain and its crossings check.
 
 Checked and found to hold:

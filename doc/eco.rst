@@ -10,14 +10,15 @@ its reject revision is the base top's routed layout with the reject partition's 
 GDS in place of the base's.
 
 Netlist and clock tree are frozen. The change may add or resize at most 200 cells and move at
-most 1% of the base's placed cells, the new flops join existing clock leaves and scan chains,
-and the partition's pins stay as they are.
+most 1% of the base's placed cells, and the partition's pins stay as they are.
 
-
-From release 1.2 the revision is a metal-only change on the base's spare cells
-(Floorplan, section Spare cells): the same cells in the same places, fill included, with only
-wires and vias changed. The all-layer flow of release 1.1, which adds and removes cells, stays
-below as a script but builds no released revision.
+From release 1.2 the revision is a metal-only change on the base's spare cells (Floorplan,
+section Spare cells): the same cells in the same places, fill included, with only wires and
+vias changed, so that the reject revision can follow a taped-out base as a respin of the metal
+masks. The all-layer flow of release 1.1, which adds and removes cells, is described at the
+end. Its scripts (``flow/eco/patch.tcl``, ``flow/eco/place.tcl``) stay in the repository,
+but nothing builds them now, because they need release 1.1's reserved area. Release 1.1's
+layouts, that revision included, are built from its commit, 3bf9512.
 
 
 Metal-only change
@@ -26,41 +27,100 @@ Metal-only change
 Netlist
 ~~~~~~~
 
-- The patched RTL is synthesized a second time with every logic cell off the spare menu barred.
-  The netlist patch takes the changed cones from that netlist, so every new gate is a menu
-  cell. The sign-off command's equivalence check still compares with the revision's ordinary
-  synthesis.
-- Each new gate and flop takes the nearest free spare of its cell, from the mean place of what
-  it connects to, within a wire bound. The bound is set from the write-data path into the sum
-  banks, the tightest path that the change reaches. A gate with no spare of its cell within the
-  bound stops the stage.
-- The used spares keep their names. Their inputs leave the tie net for the patch's nets, and
-  their outputs take the new nets. The base cells that the patch would remove stay in place,
-  with their inputs on the nearest tie net and their outputs open.
-- No cell is added, removed, moved or resized. Repair may swap nothing either, so any buffer
-  that the change needs for fanout or hold is a spare as well.
-- The used spare flops keep their spare names, and the sign-off command's equivalence checks
-  pair them with the RTL's registers as renamed registers. Both checks run on the first patched
-  netlist, before any routing.
+- The patched RTL is synthesized a second time with every logic cell off the spare menu barred
+  (``make synth-reject-menu``). The netlist patch takes the changed cones from that netlist,
+  as in release 1.1, so every new gate is a menu cell. The sign-off command's equivalence
+  check still compares with the revision's ordinary synthesis.
+- ``flow/eco/spare_patch.tcl`` gives each new cell the nearest free spare of its cell,
+  measured from the mean place of what the cell connects to. A spare is free while its inputs
+  are on a tie net and, for a gate, its output is open. The cells furthest from the middle of
+  the change choose first. No spare may stand more than 40 um from its cell's ideal place
+  (``ECO_SPARE_BOUND``), a bound set from the change's own paths, which had 308.7 ps of setup
+  at 0.892 ns in release 1.1. A cell with no free spare of its kind within the bound stops the
+  stage. Once the base's masks are out, such a stop means an all-layer revision.
+- A used gate's inputs leave the tie net for the patch's nets, and its output takes the new
+  net. A used spare flop keeps its clock, scan enable and place in the chain, since the
+  reject flags are clocked by the free-running clock. Its QN net already feeds the next flop
+  of its chain, so the new logic joins that net and the chains do not change.
+- Where a rewired register input was fed by a base delay cell or buffer that drove it alone,
+  that buffer's input takes the new cone instead, so the hold delay that the base's repair
+  put there stays in the path.
+- The base cells that the patch would remove stay in place, with their inputs on the nearest
+  tie net and their outputs open. Nets left with no pin are deleted.
+- No cell is added, removed, moved or resized, and the stage fails if the cell count changes.
+  Nothing is repaired after it, so any buffer that the change needs for fanout or hold must
+  come from the spares as well.
+
+The used spares keep their names, the flops too. The stage writes the map from each new cell
+to its spare (``spares_used.txt``). The sign-off command's equivalence checks pair the renamed
+registers without help. The project's own proof with the equivalence checker did not (it ended
+without an answer, exit 2), so it reads a copy of the routed netlist in which the three used
+spare flops carry their registers' names (``flow/eco/name_spares.py``), and then proves the
+revision equal to its RTL.
 
 Routing
 ~~~~~~~
 
 The wires of every net whose pins changed are removed and those nets are routed again,
-globally and in detail, on the base's routed database. Fill and every other cell stay. The
-router may move neighbouring wires and clock trunks. If the frozen check or timing needs it,
-the other nets are held as special wires in a scratch session from the DEF, the changed nets
-are routed there, and their wiring is spliced into the patched DEF.
+globally and in detail, on the base's routed database (``flow/eco/global_route.tcl``, then the
+base's ``flow/plane/route.tcl``). Fill and every other cell stay, and the base's final stage
+writes the DEF, the netlist and the extraction. The router may also move the wires of
+neighbouring nets and of clock nets. The run record counts those, and they would be held as
+special wires, with the changed nets routed apart and spliced into the DEF, if the frozen
+check or timing needed it. In ``plane_14`` neither did.
+
+Figures
+~~~~~~~
+
+For ``eco/reject_rtl.patch`` on the 1.2 base (run ``plane_14``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Endpoints rewired, new registers
+     - 84, 3
+   * - Spares used
+     - 109: 86 ``NOR2x1``, 9 ``AND2x2``, 4 ``INVx1``, 1 ``INVx3``, 3 ``AO22x1``, 1 ``OR2x2``,
+       1 ``NAND2x1``, 1 ``BUFx4``, 3 ``SDFHx1``
+   * - Spare to its cell's ideal place
+     - 8.8 um on average, 21.1 um at most
+   * - Base delay cells kept in the new paths
+     - 80
+   * - Base cells tied off in place
+     - 84 (the inverters that fed the contribution registers)
+   * - Nets touched by the patch, routed again
+     - 239, of which 234 have wires (4,240 um)
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - Nets rerouted (sign-off's figure)
+     - 342
+
+The used spare flops are ``spare_seq_29`` (``current_reject``) and ``spare_seq_30``
+(``previous_reject``) in the sequencer pool and ``spare_pool_181`` (``acc_reject``) in the
+accumulator pool.
 
 Sign-off
 ~~~~~~~~
 
-The four reject configurations keep ``base_layers``, ``ports``, ``pins``, ``pin_order``,
-``outline`` and ``clock_tree`` from the base's final DEF with no exceptions, and a goal holds
-``cells_added + cells_removed + cells_resized + cells_moved`` at 0 beside the goals of the
-specification's ECO limits (at most 200 cells added or resized, at most 1% moved). The count of
-spares used is the netlist patch's figure. The change's own paths are reported on the
-extracted wires at both grades.
+- The partition's two reject configurations keep ``base_layers``, ``ports``, ``pins``,
+  ``pin_order``, ``outline`` and ``clock_tree`` from the base's final DEF with no exceptions.
+  A goal holds ``cells_added + cells_removed + cells_resized + cells_moved`` at 0, beside the
+  goals of the specification's ECO limits (at most 200 cells added or resized, at most 1% of
+  the base's placed cells moved).
+- The top's reject layout is the base top's final DEF itself, which the command refuses as a
+  frozen start, so the top's two reject configurations start from the base top's routed
+  layout before fill, as in release 1.1. They keep ``netlist``, ``placement``,
+  ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``. The command does not
+  accept ``base_layers`` there: tried on that start, it failed on 341,185 fillers that the
+  start lacks. The partition's configurations judge the base layers of the only layout that
+  differs.
+- The sign-off command's ``equiv`` and ``rtl`` checks passed on the first patched netlist,
+  before any routing (a copy of the partition's reject configuration pointed at the patch
+  stage's DEF, ``plane_14``).
+- ``flow/eco/report.tcl`` reports the change's own paths on the extracted wires at both
+  grades.
 
 
 All-layer change (release 1.1)
@@ -167,27 +227,25 @@ repair can size only new cells and buffer only new nets, and whatever it adds co
 200. For this change it added two buffers on the reject flag's fanout of 84.
 
 
-Sign-off
-~~~~~~~~
+Sign-off in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's ``[frozen]`` table kept ports, pins, pin order, outline and the clock tree,
+with the three new flops as its exceptions, and two goals bounded the change: cells added or
+resized at most 200, and cells moved at most 320 (1% of that base's 32,007 placed cells). The
+top's table kept netlist, placement and clock tree.
+
+
+Configurations and runs
+-----------------------
 
 ``signoff/merge_plane_reject.toml`` and ``signoff/merge_engine_reject.toml`` include the
 base's locked limits and repeat the base configurations' other entries. Their 1.12 GHz
 counterparts, ``signoff/merge_plane_fast_reject.toml`` and
 ``signoff/merge_engine_fast_reject.toml``, differ from them in the grade's limits, period and
-port budgets only, and judge the same layouts.
-
-- The partition's ``[frozen]`` table starts from the base's final DEF and keeps ports, pins,
-  pin order, outline and the clock tree, with the three new flops as its exceptions. Two
-  goals bound the change: ``cells_changed``, a formula goal for ``cells_added +
-  cells_resized``, at most 200, and ``cells_moved`` at most 320, which is 1% of the base's
-  32,007 placed cells. The sign-off command measures both, so the project's targets check
-  does not repeat them.
-- The top's layout is the base top's final DEF itself, and only its GDS is merged again with
-  the reject partition's. Its partition macro names the reject partition's views, GDS and
-  sign-off report. The command refuses a frozen start that is the final layout itself, which
-  it finds by the files' content, so the top's ``[frozen]`` table starts from the base top's
-  routed layout before fill (written from its detailed-route database) and keeps netlist,
-  placement and clock tree.
+port budgets only, and judge the same layouts. The top's reject layout is the base top's final
+DEF, with the reject partition's GDS merged in, and its partition macro names the reject
+partition's views, GDS and sign-off report.
 
 ``make signoff`` signs off the base and then the revision, and runs the project's own checks
 on each (``make check-reject`` passes ``REVISION=reject`` to the same checks). CI runs the

@@ -261,11 +261,12 @@ Spare cells
 -----------
 
 Both levels carry spare cells, so that a late logic change (the alignment reject revision
-first) can be made in the metal layers alone. They are not in the RTL: a stage of the layout
-flow inserts them after global placement and before the scan chains are stitched and the clock
-tree is built. Synthesis, the core size from 52% starting utilization, the outline and the
-pins therefore stay those of the logic, and the floorplan check measures the starting
-utilization on the placement before the spares. The spares' area is reported beside it.
+first) can be made in the metal layers alone. They are not in the RTL. The stage
+``flow/spares.tcl`` inserts them after global placement and before the scan chains are
+stitched and the clock tree is built. Synthesis, the core size from 52% starting utilization,
+the outline and the pins therefore stay those of the logic, and the floorplan check measures
+the starting utilization on the placement before the spares. The spares' area is given beside
+it below.
 
 Menu
 ~~~~
@@ -292,101 +293,135 @@ for logic):
    * - Scan flop
      - ``SDFHx1``
    * - Tie
-     - ``TIELOx1``, one a cluster
+     - ``TIELOx1``, one for each group of spares
 
 The library has no two-input mux in these rows, so ``AO22`` with an inverter stands in for
 one.
 
 A change is mapped onto the menu by synthesizing the changed RTL with every other logic cell
-barred (flops and SRAMs stay free) and taking the changed cones from that netlist with the
-ECO's netlist patch. On release 1.1's base at 0.892 ns, the alignment reject change maps to
-106 gates and 3 flops:
+barred (flops, tie cells and SRAMs stay free) and taking the changed cones from that netlist
+with the ECO's netlist patch (Alignment reject ECO, section Metal-only change). On release
+1.1's base at 0.892 ns the alignment reject change mapped to 106 gates and 3 flops, and on
+the 1.2 base to the same counts:
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
      - Mapped
-     - Pool
+     - Accumulator pool
+     - Sequencer pool
+     - Partition in all
    * - ``NOR2x1``
      - 86
      - 132
+     - 2
+     - 155
    * - ``AND2x2``
      - 9
      - 14
+     - 10
+     - 45
    * - ``INVx1``
      - 4
      - 6
+     - 4
+     - 31
    * - ``INVx3``
      - 1
      - 2
+     - 0
+     - 23
    * - ``AO22x1``
      - 3
      - 5
+     - 4
+     - 20
    * - ``OR2x2``
      - 1
      - 2
+     - 2
+     - 25
    * - ``NAND2x1``
      - 1
      - 2
+     - 2
+     - 25
    * - ``BUFx4``
      - 1
      - 4
+     - 0
+     - 25
    * - ``BUFx2``
      - 0
      - 4
+     - 2
+     - 27
    * - ``HB1xp67``
      - 0
      - 8
+     - 2
+     - 31
    * - ``SDFHx1``
      - 3
      - 6
+     - 4
+     - 31
+   * - ``AO21x1``, ``AOI21x1``, ``OA21x2``, ``OAI21x1``, ``XOR2x1``, ``XNOR2x1``
+     - 0
+     - 0
+     - 0
+     - 10 or 11 each
 
-Each kind that the change needs gets at least 1.5 times its mapped count in the pool, and the
-flops at least 6. Two more ``BUFx4`` cover the buffers that the reject flag's fanout of 84
-needed in 1.1, and the ``BUFx2`` and hold delays cover hold repair, because a metal-only
-revision can add no cell.
+The two pools together hold at least 1.5 times the mapped count of each kind, and 10 flops.
+Two more ``BUFx4`` cover the buffers that the reject flag's fanout of 84 needed in release
+1.1, and the ``BUFx2`` and delay cells cover hold repair, since a metal-only revision can add
+no cell.
 
 Partition
 ~~~~~~~~~
 
-- The pool (185 cells) is spread evenly over the box of the accumulator's 84 contribution
-  registers, as the base's own global placement places them, so that each ``NOR2x1`` that
-  clears a register's input can stand within a few microns of it. The reserved soft blockage
-  of release 1.1, which held none of that revision's new cells, is gone.
-- The uniform spread is clusters of 14 cells, one of each row of the menu (the and-or pairs
-  alternate between their plain and inverting cell) with one ``SDFHx1``, on a grid over the
-  logic area. The cluster count gives about 1% of the partition's placed cells. No cluster
-  stands in a macro's halo or within 8 um of an accumulator channel mouth.
-- Each cluster, and each group of about 16 pool cells, has a ``TIELOx1`` that ties every
-  spare input. Spare outputs are left open.
+- The accumulator pool (185 cells) is spread evenly, in groups of 16 with a tie cell each,
+  over the box of the 84 contribution registers as the base's own global placement places
+  them (x 47.0 to 66.4 um, y 40.6 to 79.8 um, centre 59.5, 62.9 um). It takes the role of the
+  reserved soft blockage of release 1.1, which held none of that revision's new cells and is
+  gone.
+- The sequencer pool (32 cells) covers the 26 tag registers beside which the reject flag is
+  picked up from the feed buffer's head (x 15.5 to 24.8 um, y 73.8 to 80.3 um).
+- The uniform spread is 21 clusters of 14 cells, one of each menu row with one ``SDFHx1``
+  (the and-or pairs alternate between their plain and inverting cell), on an 18.2 um grid
+  over the rows. The count gives 1% of the 30,021 cells placed before the spares. No cluster
+  stands within 3 um of a macro or within 8 um of an accumulator channel mouth.
+- In all: 480 gates, 31 flops and 35 tie cells, 56.2 um\ :sup:`2` (0.8% of the logic's
+  synthesized area), beside the 52% starting utilization of the logic.
 
 Top
 ~~~
 
-The top gets the uniform spread alone, about 1% of its own placed cells in clusters of the
-same 14 cells. No cluster stands over a partition or line buffer or in their halos, in the
-channels between the partitions that carry the feeds to the east column, or in the overlap-add
-channel between the line buffers under the notch. The top's reject revision changes nothing in
-the top.
+The top has no pool. Its spread is 15 clusters on a 23.7 um grid, about 1% of the 20,891
+cells placed before the spares, and none stands over the partition array or the line buffer
+block, which keeps them out of the channels that carry the feeds to the east column and out
+of the overlap-add channel under the notch. One more cluster stands beside the ``clk_isp``
+flops of the egress FIFO (at 247.2, 17.8 um), so that the ISP side has a spare flop too. In
+all: 208 gates, 16 flops (15 on ``clk_core``, one on ``clk_isp``) and 16 tie cells,
+26.1 um\ :sup:`2`. The top's reject revision changes nothing in the top.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The stage places the spares at their grid points and legalizes the whole placement once.
-  Later stages never move a cell by more than legalization does after repair.
-- Spare gates and tie cells are marked dont_touch, so no repair sizes, buffers or removes
-  them.
-- Spare flops are left free, because the tree builder stops on a dont_touch sink. Each one's
-  clock pin joins the free-running ``clk_core`` net ahead of the tree, so the tree builder
-  hangs it on an ungated leaf and counts it in skew and insertion delay. D is tied, and SE
-  joins ``scan_en``.
+- The stage puts the spares at their points and legalizes the whole placement once
+  (cells moved 3.1 um at most in the partition and 0.9 um at the top, run ``plane_13``).
+- Spare gates, tie cells and tie nets are marked dont_touch, so no repair sizes, buffers or
+  removes them.
+- Spare flops are left free, because the tree builder stops on a dont_touch sink. Each
+  one's clock pin joins the free-running clock of the nearest flop ahead of the tree, so the
+  tree builder hangs it on an ungated leaf and counts it in skew and insertion delay. D is
+  tied, and SE joins ``scan_en``.
 - The chains are stitched by place after the spares are in, so each spare flop sits in the
   chain where it stands. The chain file lists it, and the scan shift check shifts through it.
-- Spare names start with ``spare_``: ``spare_pool_N`` for the pool, ``spare_C_N`` for
-  cluster ``C`` and ``spare_..._tie`` for the tie cells. The sign-off command needs no entry
-  for spares inserted in layout.
-
+- Spare names start with ``spare_``: ``spare_pool_N`` and ``spare_seq_N`` for the pools,
+  ``spare_C_N`` for cluster ``C``, and ``..._tie`` for the tie cells. The sign-off command
+  needs no entry for spares inserted in layout.
 
 Partition scan chains
 ---------------------

@@ -16,7 +16,7 @@ reason = "the reject revision is a respin of the metal masks alone, so the base 
 
 # CHANGE
 # No cell added, removed, resized or moved, beside the specification's ECO limits of at most
-# 200 cells added or resized and at most 1% of the base's placed cells moved
+# 200 cells added or resized and at most 1% of the base's 32,894 placed cells moved
 [[goal]]
 figure = "cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
@@ -29,7 +29,7 @@ max = 200
 
 [[goal]]
 figure = "cells_moved"
-max = 327
+max = 328
 
 # MODES
 [[mode]]
