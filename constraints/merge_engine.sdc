@@ -61,9 +61,18 @@ if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
+# A flat session with the partitions' netlists in place gives the reference register of each
+# clock in PORT_REFERENCE_PINS, picked from the top's own registers, because the mean arrival
+# over every register would take in the partitions' registers, which this level's own timing
+# reads as models.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set isp [at_mean_arrival clk_isp]
+if {[info exists ::PORT_REFERENCE_PINS]} {
+  set core [list -clock clk_core -reference_pin [dict get $::PORT_REFERENCE_PINS clk_core]]
+  set isp [list -clock clk_isp -reference_pin [dict get $::PORT_REFERENCE_PINS clk_isp]]
+} else {
+  set core [at_mean_arrival clk_core]
+  set isp [at_mean_arrival clk_isp]
+}
 
 if {$mode eq "func"} {
 

@@ -134,6 +134,13 @@ def ungated_liberty(paths, folder):
 
 
 # SESSIONS
+def port_references(text):
+    # The register that each clock's port budgets count from, with its latency and the mean
+    return {clock: {"pin": pin, "latency_ps": float(latency), "mean_ps": float(mean), "registers": int(count)}
+            for clock, pin, latency, mean, count in re.findall(
+                r"^port reference (\S+) (.+) latency (\S+) mean (\S+) over (\d+) registers", text, re.M)}
+
+
 def session_rows(text, session, grades, inputs):
     # One row a grade from a session's log, or None for a figure that the log does not hold
     rows = []
@@ -144,10 +151,10 @@ def session_rows(text, session, grades, inputs):
         rows.append({
             "timer": session["timer"], "grade": period, "mode": session["mode"],
             "corner": session["corner"],
-            "setup_wns": figure(part, r"judged worst slack max"), "setup_tns": figure(part, r"judged tns max"),
-            "hold_wns": figure(part, r"judged worst slack min"), "hold_tns": figure(part, r"judged tns min"),
-            "ports_setup_wns": figure(part, r"(?m)^worst slack max"),
-            "ports_hold_wns": figure(part, r"(?m)^worst slack min"),
+            "setup_wns": figure(part, r"(?m)^worst slack max"), "setup_tns": figure(part, r"(?m)^tns max"),
+            "hold_wns": figure(part, r"(?m)^worst slack min"), "hold_tns": figure(part, r"(?m)^tns min"),
+            "ports_setup_wns": figure(part, r"port worst slack max"),
+            "ports_hold_wns": figure(part, r"port worst slack min"),
             "unconstrained": unconstrained(os.path.join(reports, "check_setup.txt"), inputs) if found else None,
             "reports": reports,
         })
@@ -181,6 +188,9 @@ def main():
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--corner", action="append", required=True, help="NAME=LIBERTY FILES")
     parser.add_argument("--typical-only", default="*/fakeram*", help="Liberty cells with a typical view only")
+    parser.add_argument("--port-reference", choices=("top", "all"), default="top",
+                        help="registers whose mean clock arrival the top's port budgets count from: the "
+                             "top's own, as in its own timing, or every register of the flat design")
     parser.add_argument("--paths", type=int, default=10)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=2, help="timing sessions run side by side")
@@ -274,6 +284,7 @@ def main():
             "SDC": arguments.sdc, "MODE": session["mode"], "GRADES": " ".join(map(str, session["grades"])),
             "PROPAGATED": "1" if arguments.stage == "final" else "0",
             "TYPICAL_ONLY_CELLS": arguments.typical_only, "SESSION_DIR": session["dir"],
+            "PORT_REFERENCE": arguments.port_reference,
             "PATH_COUNT": str(arguments.paths)}, session["log"])
         session["seconds"] = time.time() - begun
         return code, text
@@ -310,10 +321,23 @@ def main():
                 where, loaded, unannotated_list))
         elif loaded > 0:
             problems.append("%d driven nets with loads have no parasitics, see %s" % (loaded, unannotated_list))
+        # The top's port budgets must count from a register of the top's own, one for each clock,
+        # and the port arcs must be written for the hand-off check.
+        references = port_references(text)
+        if arguments.stage == "final" and arguments.port_reference == "top" and len(references) != 2:
+            problems.append("%d port references in the log, one for each clock expected" % len(references))
+        for clock, reference in sorted(references.items()):
+            if reference["pin"].split("/")[0] in instances:
+                problems.append("the port reference of %s, %s, is in a partition" % (clock, reference["pin"]))
+        arcs = os.path.join(session["dir"], "port_arcs", "inputs_max.json")
+        if arguments.stage == "final" and not os.path.isfile(arcs):
+            problems.append("no port arcs in %s" % os.path.dirname(arcs))
         for row in session_rows(text, session, session["grades"], top_inputs):
             row["unannotated_loaded"] = loaded
             row["seconds"] = round(session["seconds"], 1)
-            missing = [key for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unconstrained")
+            row["port_reference"] = references
+            missing = [key for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "ports_setup_wns",
+                                       "ports_hold_wns", "unconstrained")
                        if row[key] is None]
             if missing:
                 problems.append("grade %d: no %s in the reports" % (row["grade"], ", ".join(missing)))
@@ -341,7 +365,8 @@ def main():
     print()
     print("figures in ps; %s judged%s" % (TIMERS[arguments.timer]["title"],
           ", %s shown as the flow's estimate" % TIMERS[estimate]["title"] if estimate else ""))
-    heading = ["grade", "mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS"]
+    heading = ["grade", "mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "port setup",
+               "port hold"]
     if estimate:
         heading += ["est. setup", "est. hold"]
     print(("%-6s %-6s %-6s" + " %10s" * (len(heading) - 3)) % tuple(heading))
@@ -349,7 +374,8 @@ def main():
         for mode in arguments.mode:
             for name, _ in corners:
                 row = find(arguments.timer, period, mode, name)
-                cells = [value(row, key) for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")]
+                cells = [value(row, key) for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns",
+                                                     "ports_setup_wns", "ports_hold_wns")]
                 if estimate:
                     other = find(estimate, period, mode, name)
                     cells += [value(other, "setup_wns"), value(other, "hold_wns")]
@@ -362,6 +388,16 @@ def main():
                     if slack is not None and slack < 0:
                         print("FAIL  %d %s %s: %s slack %.2f ps" % (period, mode, name, side, slack))
                         failed = True
+
+    print("port budgets of the top count from:")
+    for row in results:
+        if row["timer"] == arguments.timer and row["grade"] == arguments.grade[0]:
+            for clock, reference in sorted(row["port_reference"].items()):
+                print("  %-5s %-5s %-7s %s, %.2f ps (mean %.2f ps over %d registers of the top)" % (
+                    row["mode"], row["corner"], clock, reference["pin"], reference["latency_ps"],
+                    reference["mean_ps"], reference["registers"]))
+    if arguments.port_reference == "all":
+        print("  every register of the flat design (--port-reference all)")
 
     print("worst paths across the partition boundary:")
     for row in results:

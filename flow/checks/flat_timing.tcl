@@ -66,53 +66,91 @@ puts "unannotated loaded drivers $loaded_count"
 # GRADES
 # Each speed grade reads the constraints again with its own period of clk_core.
 set ::SIGNOFF_MODE $::env(MODE)
-if {$::env(PROPAGATED)} {
-  set ::clock_tree_built 1
-}
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set count $::env(PATH_COUNT)
 
-# Worst and total negative slack of the paths that neither start at an input port of the top
-# nor end at one of its outputs. Those paths are the top's own sign-off's, whose port budgets
-# count from the mean clock arrival at the top's own registers. In one flat session the
-# constraints' mean arrival takes in the partitions' registers too, which moves every budget
-# of the top's ports, so their paths are reported beside and not judged here. A port has no
-# hierarchy separator in its name.
-proc judged_slack {delay limit} {
-  set worst ""
-  set total 0.0
-  set paths [find_timing_paths -path_delay $delay -group_path_count $limit -endpoint_path_count 1 -sort_by_slack]
-  set negative 0
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$slack < 0} {
-      incr negative
-    }
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    if {[string first / $start] < 0 || [string first / $end] < 0} {
-      continue
-    }
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-    }
-  }
-  if {$worst eq ""} {
-    error "no path between the top's ports' paths in the worst [llength $paths] ($delay)"
-  }
-  if {$negative >= [llength $paths] && [llength $paths] > 0} {
-    error "every one of the worst [llength $paths] paths misses ($delay), so the total is unknown"
-  }
-  return [list $worst $total]
-}
 set boundary {}
 foreach instance $::env(PARTITION_INSTANCES) {
   set boundary [concat $boundary [get_pins $instance/*]]
+}
+
+# TOP'S OWN PORT REFERENCE
+# The top's port budgets count from the register nearest the mean clock arrival at the top's own
+# registers, because the top's own timing reads the partitions as models. Here the partitions'
+# registers would move that mean, so it is taken over the top's registers alone, and the register
+# nearest it is handed to the constraints in PORT_REFERENCE_PINS. With PORT_REFERENCE set to all,
+# the constraints take the mean over every register, as the check did before.
+proc top_reference {clock partitions} {
+  set pins {}
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $partitions [lindex [split $name /] 0]] >= 0} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      continue
+    }
+    lappend pins [list $name $pin [expr {($early + $late) / 2.0}]]
+    lappend times [expr {($early + $late) / 2.0}]
+  }
+  if {[llength $times] == 0} {
+    error "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set ranked [lmap entry $pins {list [expr {abs([lindex $entry 2] - $mean)}] {*}$entry}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin latency
+  puts [format "port reference %s %s latency %.2f mean %.2f over %d registers of the top" \
+    [get_name [get_clocks $clock]] $name $latency $mean [llength $times]]
+  return $pin
+}
+
+# FIRST READ
+# The constraints are read once before the grades, with the clock tree but before any budget
+# has a reference pin. In this flat design the timer crashed while listing paths that start at a
+# port whose delay has one, with four threads and with one. So the port arcs for the hand-off
+# check, which count from the clock port and do not depend on the budgets, are written here, and
+# the ports that start or end a path are listed for the port slack of each grade, which is read
+# at the port and lists no path.
+set ::CLK_CORE_PERIOD [lindex $::env(GRADES) 0]
+read_sdc $::env(SDC)
+if {$::env(PROPAGATED)} {
+  set_propagated_clock [all_clocks]
+}
+set sram_cells [get_lib_cells $::env(TYPICAL_ONLY_CELLS)]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+if {$::env(PROPAGATED) && $::env(PORT_REFERENCE) eq "top"} {
+  set ::PORT_REFERENCE_PINS [dict create]
+  foreach clock [all_clocks] {
+    dict set ::PORT_REFERENCE_PINS [get_name $clock] \
+      [top_reference [get_name $clock] $::env(PARTITION_INSTANCES)]
+  }
+} elseif {$::env(PROPAGATED)} {
+  puts "port reference every register"
+}
+
+source [file join [file dirname [file normalize [info script]]] .. handoff port_arcs.tcl]
+write_port_arcs $session/port_arcs
+set timed_ports {}
+foreach port [all_inputs -no_clocks] {
+  if {[llength [find_timing_paths -from $port -path_delay max]] > 0} {
+    lappend timed_ports $port
+  }
+}
+foreach port [all_outputs] {
+  if {[llength [find_timing_paths -to $port -path_delay max]] > 0} {
+    lappend timed_ports $port
+  }
+}
+puts "ports with paths [llength $timed_ports]"
+if {$::env(PROPAGATED)} {
+  set ::clock_tree_built 1
 }
 
 foreach period $::env(GRADES) {
@@ -137,11 +175,22 @@ foreach period $::env(GRADES) {
   report_tns -max -digits 2
   report_worst_slack -min -digits 2
   report_tns -min -digits 2
+
+  # PORT PATHS
+  # Worst slack through each port that starts or ends a path
+  set ports [open $reports/ports.txt w]
   foreach delay {max min} {
-    lassign [judged_slack $delay 2000] worst total
-    puts [format "judged worst slack %s %.2f" $delay $worst]
-    puts [format "judged tns %s %.2f" $delay $total]
+    set worst ""
+    foreach port $timed_ports {
+      set slack [get_property $port slack_$delay]
+      puts $ports [format "%s %s %s" $delay [get_full_name $port] $slack]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    puts [format "port worst slack %s %s" $delay [expr {$worst eq "" ? "none" : [format %.2f $worst]}]]
   }
+  close $ports
 
   # PATHS ACROSS THE PARTITION BOUNDARY
   report_checks -through $boundary -path_delay max -group_path_count $count -sort_by_slack -format json > $reports/boundary_setup.json
