@@ -50,6 +50,21 @@ HANDOFF_TOP_TOP_LAYER = $(lastword $(subst -, ,$(TOP_LAYERS)))
 # Supply and temperature of each corner, from the slowest to the fastest
 HANDOFF_CORNER_POINTS = ss:0.63:100 tt:0.70:25 ff:0.77:0
 
+# MODELS IN SIGN-OFF'S TIMER
+# The functional models of the slow and fast corners are timed in sign-off's timer with each
+# grade's SDC, and their port arcs are compared with the same paths timed on the netlist: the
+# partition's own netlist and parasitics, and for the top the flat check's session of the same
+# revision. The shift models have the same port arcs (check_models), so they are not timed again.
+# A model arc may be more optimistic than the netlist's by 2 ps in the partition, whose reference
+# has the same netlist and extraction as its models, and by the 8 ps of hold uncertainty at the
+# top, whose reference is sign-off's extraction and the partitions' netlists.
+HANDOFF_TIMED_CORNERS = ss ff
+HANDOFF_ARC_TOLERANCE_PLANE = 2
+HANDOFF_ARC_TOLERANCE_TOP = 8
+HANDOFF_FLAT_base ?= $(BUILD)/checks/flat/final
+HANDOFF_FLAT_reject ?= $(BUILD)/checks/reject/flat/final
+handoff_model_sdcs = $(foreach grade,$(HANDOFF_GRADES),--sdc func_$(grade))
+
 # The top is timed with the partition's views of the same revision.
 handoff_top_libs = $(call asap7_cell_libs,$(1)) $(ASAP7_LIB)/fakeram7_256x256.lib $(2)
 
@@ -176,6 +191,28 @@ $(plane_work)/check_gds.log: $(plane_out)/$(PLANE).gds $(plane_out)/$(PLANE).lef
 	  --design $(PLANE) --instances fakeram7_256x32=4 fakeram_256x64=2 --empty 'fakeram*',$$@.tmp)
 	@mv $$@.tmp $$@
 
+# PARTITION: MODELS IN SIGN-OFF'S TIMER
+# The reference is the partition's hand-off netlist and parasitics with the project's SDC at
+# both grades, one session a corner.
+$(plane_work)/model_timing/reference_%.log: $(plane_out)/$(PLANE).v $(plane_out)/$(PLANE)_%.spef $(PLANE_SDC) \
+  flow/handoff/model_timing.tcl flow/handoff/port_arcs.tcl
+	@mkdir -p $$(@D)
+	@LIB_FILES="$$(strip $$(call plane_libs,$$(corner_$$*)))" NETLISTS=$(plane_out)/$(PLANE).v DESIGN=$(PLANE) \
+	  SPEF=$(plane_out)/$(PLANE)_$$*.spef MODE=func PROPAGATED=1 OUT=$$(@D)/reference_$$* \
+	  SDCS="$(foreach grade,$(HANDOFF_GRADES),func_$(grade)=$(PLANE_SDC))" \
+	  $$(call run_logged,$(STA) flow/handoff/model_timing.tcl,$$@.tmp)
+	@mv $$@.tmp $$@
+
+$(plane_work)/check_model_timing.log: $(foreach corner,$(HANDOFF_TIMED_CORNERS),$(plane_out)/$(PLANE)_func_$(corner).lib \
+  $(plane_work)/model_timing/reference_$(corner).log) $(foreach grade,$(HANDOFF_GRADES),$(plane_out)/$(PLANE)_func_$(grade).sdc) \
+  $(plane_out)/$(PLANE).v flow/handoff/model_timing.py flow/handoff/model_timing.tcl flow/handoff/port_arcs.tcl
+	@$$(call run_logged,STA="$(STA)" python3 flow/handoff/model_timing.py --design $(PLANE) --folder $(plane_out) \
+	  $(foreach corner,$(HANDOFF_TIMED_CORNERS),--corner \
+	    "$(corner)=$(plane_work)/model_timing/reference_$(corner)/func_$(firstword $(HANDOFF_GRADES))=$$(strip $$(call asap7_cell_libs,$(corner_$(corner))))") \
+	  $(handoff_model_sdcs) --tolerance $(HANDOFF_ARC_TOLERANCE_PLANE) --work $(plane_work)/model_timing \
+	  --out $(plane_work)/model_timing.json,$$@.tmp)
+	@mv $$@.tmp $$@
+
 # TOP: COPIES
 $(top_out)/$(TOP).gds: $(top_gds)
 	$$(copy)
@@ -275,6 +312,19 @@ $(top_work)/check_gds.log: $(top_out)/$(TOP).gds $(top_out)/$(TOP).lef flow/hand
 	  --design $(TOP) --instances $(PLANE)=4 fakeram7_256x256=4 --empty 'fakeram*',$$@.tmp)
 	@mv $$@.tmp $$@
 
+# TOP: MODELS IN SIGN-OFF'S TIMER
+# The reference is the flat check of the same revision, whose sessions write the top's port arcs.
+$(top_work)/check_model_timing.log: $(foreach corner,$(HANDOFF_TIMED_CORNERS),$(top_out)/$(TOP)_func_$(corner).lib) \
+  $(foreach grade,$(HANDOFF_GRADES),$(top_out)/$(TOP)_func_$(grade).sdc) $(top_out)/$(TOP).v \
+  $(HANDOFF_FLAT_$(1))/summary.json flow/handoff/model_timing.py flow/handoff/model_timing.tcl flow/handoff/port_arcs.tcl
+	@mkdir -p $(top_work)
+	@$$(call run_logged,STA="$(STA)" python3 flow/handoff/model_timing.py --design $(TOP) --folder $(top_out) \
+	  $(foreach corner,$(HANDOFF_TIMED_CORNERS),--corner \
+	    "$(corner)=$(HANDOFF_FLAT_$(1))/sta/func/$(corner_$(corner))/port_arcs=$$(strip $$(call asap7_cell_libs,$(corner_$(corner))))") \
+	  $(handoff_model_sdcs) --tolerance $(HANDOFF_ARC_TOLERANCE_TOP) --work $(top_work)/model_timing \
+	  --out $(top_work)/model_timing.json,$$@.tmp)
+	@mv $$@.tmp $$@
+
 # SUMMARY
 handoff_products_$(1) := \
   $(foreach level,$(PLANE) $(TOP),$(addprefix $(HANDOFF)/$(1)/$(level)/$(level), \
@@ -282,7 +332,8 @@ handoff_products_$(1) := \
     $(foreach model,$(HANDOFF_MODELS),_$(model).lib) $(foreach sdc,$(HANDOFF_SDCS),_$(sdc).sdc)))
 handoff_checks_$(1) := $(foreach work,$(plane_work) $(top_work), \
   $(foreach sdc,$(HANDOFF_SDCS),$(work)/sdc_$(sdc)_handoff.txt) \
-  $(work)/check_views.log $(work)/check_models.log $(work)/check_netlist.log $(work)/check_gds.log) \
+  $(work)/check_views.log $(work)/check_models.log $(work)/check_netlist.log $(work)/check_gds.log \
+  $(work)/check_model_timing.log) \
   $(plane_grade)/$(PLANE)_shift.sdc $(top_grade)/$(TOP)_shift.sdc
 
 $(HANDOFF)/$(1)/summary.txt: $$(handoff_products_$(1)) $$(handoff_checks_$(1)) flow/handoff/report.py
@@ -299,5 +350,21 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 # TARGETS
 .PHONY: handoff
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
+
+# FLAT FIGURES
+# make handoff runs the flat check of a revision whose port arcs are not there yet. Under make
+# signoff the hand-off follows the flat checks of both revisions, in a make of its own so that
+# the reject revision's layout is there when its views are read.
+$(HANDOFF_FLAT_base)/summary.json:
+	$(MAKE) --no-print-directory check-flat
+$(HANDOFF_FLAT_reject)/summary.json:
+	$(MAKE) --no-print-directory REVISION=reject check-flat
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+.PHONY: signoff-handoff
+signoff-handoff: check-flat check-reject
+	$(MAKE) --no-print-directory handoff
+signoff: signoff-handoff
+endif
 
 endif

@@ -108,7 +108,7 @@ def main():
     lines.append("Views read again")
     for level in args.level:
         work = os.path.join(args.folder, "work", level)
-        for check in ("views", "models", "netlist", "gds"):
+        for check in ("views", "models", "model_timing", "netlist", "gds"):
             with open(os.path.join(work, f"check_{check}.log")) as handle:
                 found = [line.split(" ", 1)[1].strip() for line in handle if line.startswith("HANDOFF ")]
             if not found:
