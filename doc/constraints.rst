@@ -42,7 +42,12 @@ Top-level port budgets
 ----------------------
 
 The top's budgets are the specification's. They count from the mean clock arrival at the
-registers (``at_mean_arrival``), so they stay right after the clock tree is built.
+registers (``at_mean_arrival``), so they stay right after the clock tree is built. In the top's
+own timing the partitions are models, so the mean covers the top's own registers. The flat check
+times the partitions' registers too, and there the mean would take them in. That session
+therefore measures the mean over the top's registers itself and passes the register nearest it
+in ``PORT_REFERENCE_PINS``, which the SDC then uses in place of ``at_mean_arrival``
+(``doc/integration.rst``, Flat timing).
 
 .. list-table::
    :header-rows: 1

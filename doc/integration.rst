@@ -303,6 +303,14 @@ Checks
        models every scan input has setup and hold arcs and every scan output a clock-to-output
        arc. Each functional model written again at the other grade's period equals the
        hand-off one to 0.001 ps. The model script stops on a driving cell in the SDC.
+   * - Timing models in sign-off's timer
+     - The functional models of ``ss`` and ``ff`` are read in sign-off's timer (OpenSTA's
+       ``sta``) around a wrapper that holds the level once, with each grade's SDC less its
+       reference pins and the exceptions on inner objects. Each port's arcs, counted from the
+       clock pin, are compared with the same paths timed on the netlist (see Models in
+       sign-off's timer below). A model arc may be at most 2 ps more optimistic in the
+       partition and 8 ps at the top. Every port with a path has an arc, and the other way
+       round, and the arcs are the same at both grades.
    * - Netlist
      - Linked against the cells at SS and the SRAM views, and the top's also against the
        partition's ``func_ss`` model. Every instance is a library cell.
@@ -359,6 +367,81 @@ gap in setup comes from the layout tool's extraction and from its slower OR-AND 
 ``runs/plane_11_timer_correlation.rst`` traces on release 1.0's layout. Hold goes the other
 way: the layout tool's +4.8 ps in the partition is 1.8 ps above sign-off's figure.
 
+Models in sign-off's timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A model's arcs count from its clock pin: the setup and hold time of each input against the
+clock that captures it, and the slowest and fastest delay from the clock pin to each output.
+``make handoff`` reads the functional models of ``ss`` and ``ff`` in sign-off's timer and
+compares every port's arcs with the same paths timed on the netlist in the same timer:
+
+- The partition's reference is its hand-off netlist and SPEF, timed with the project's SDC at
+  both grades. The models were written from the same netlist and extraction, so only the model
+  writer lies between the two, and 2 ps is allowed.
+- The top's reference is the flat check's session of the same revision, which writes the port
+  arcs before its grades. It reads sign-off's extraction of both levels and the partitions as
+  netlists, where the top's models come from the layout's extraction with the partitions'
+  models inside. The two extractions differ by up to about 10 ps on these arcs at ``ss``, so
+  8 ps is allowed, the hold uncertainty of the constraints.
+
+The model's session reads each grade's hand-off SDC without its reference pins, which lie
+inside the block, so there the budgets count from the clock port. The arcs do not depend on
+the budgets. An SoC that times the block from its models must add the block's mean clock
+arrival to the top's port budgets, since they count from it. The flat check measures it on the
+top's own registers: 445.4 ps for ``clk_core`` and 243.5 ps for ``clk_isp`` at SS, 273.6 ps
+and 166.0 ps at FF.
+
+On the 1.12 GHz layouts (runs ``plane_12`` and ``top_14``) both revisions passed. The figures
+are the model's arc less the netlist's, in ps, over every port with a path, and the same at
+both grades (``runs/top_15_flat_ports_and_handoff_models.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Input setup
+     - Input hold
+     - Clock to output, slowest
+     - Clock to output, fastest
+     - Most optimistic arc
+   * - ``merge_plane``
+     - ``ss``
+     - -0.31 to +0.04 (-0.56 to +0.26)
+     - -0.07 to +0.18 (+0.04 to +0.22)
+     - +0.30 to +0.50
+     - -0.30 to -0.10
+     - 0.32 ps, ``rst_core_n`` setup (0.56 ps, ``scan_in[2]``)
+   * - ``merge_plane``
+     - ``ff``
+     - -0.07 to +0.09 (-0.12 to +0.10)
+     - -0.08 to +0.17 (-0.07 to +0.16)
+     - +0.10 to +0.30 (+0.20 to +0.30)
+     - 0.00 to +0.10
+     - 0.10 ps, ``merged_sample[0]`` fastest (0.12 ps, ``feed_sample[10]`` setup)
+   * - ``merge_engine``
+     - ``ss``
+     - +1.83 to +9.83
+     - -7.91 to +10.17
+     - -2.10 to +10.80
+     - -1.90 to +7.90
+     - 7.91 ps, ``scan_in[0]`` hold
+   * - ``merge_engine``
+     - ``ff``
+     - +1.61 to +5.92
+     - -5.77 to +3.72
+     - -3.70 to +3.40
+     - -3.10 to +3.00
+     - 5.77 ps, ``scan_in[0]`` hold
+
+Figures in parentheses are the reject revision's where they differ. The top's arcs differ
+between the revisions only on ``scan_out[3:0]``, which the partitions drive, by 0.2 ps at most.
+A flat session on the layout's own
+extraction (func, SS, base revision) put the top's models within 0.40 ps on the optimistic
+side, so the top's spread is the difference between the two extractions. The reset inputs are
+not compared: their paths are bounded by ``set_max_delay`` rather than by a check, and neither
+side has an arc for them.
+
 The reject revision
 ~~~~~~~~~~~~~~~~~~~
 
@@ -389,6 +472,23 @@ them. Each figure is printed with its grade, mode and corner and kept in
 ``build/checks/flat/final/summary.json``. ``make check-reject`` runs the same check on the
 reject revision.
 
+- Every path is judged, those that start or end at the top's ports included. The top's port
+  budgets count from the register nearest the mean clock arrival at the top's own registers,
+  as in the top's own sign-off, where the partitions are models. In the flat session the mean
+  over every register would take in the partitions' registers, which arrive later, so the
+  session measures the mean over the top's registers itself and hands the register nearest it
+  to the constraints (``doc/constraints.rst``). On the 1.12 GHz layouts it picks registers
+  within 0.01 ps of the top's own sign-off's, and the worst port paths agree with that run
+  within 1.1 ps (``runs/top_15_flat_ports_and_handoff_models.rst``).
+- With ``--port-reference all`` the check takes the mean over every register instead. On the
+  reject revision this moves the ``clk_core`` budgets by about 26 ps at FF, and the check
+  fails, as it did in release 1.1, on ``scan_in[3]`` at -0.33 ps of hold (func, FF, 892 ps),
+  where the top's own figure is +26.0 ps.
+- The check also fails when a session names no register of the top's own for a clock.
+- Each session also writes the top's port arcs, before any budget has a reference pin, for the
+  hand-off check (Models in sign-off's timer above), and the worst slack through each port of
+  each grade. The timer crashed while listing paths that start at a port whose budget has a
+  reference pin, so the port figures are read at the ports.
 - One session loads the design for each mode and corner, and reads the constraints once for
   each grade. On the release 1.0 layouts this gave the same figures and worst paths as a fresh
   load for every grade (``runs/top_13_flat_timing_signoff_timer.rst``).
