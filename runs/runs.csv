@@ -35,3 +35,4 @@ plane_12,merge_plane,53492c6,whole sign-off at both grades (PASS),+24.9 (892 ps)
 top_13,merge_engine,8bf0687,flat timing in sign-off's timer on the 1.0 layouts at both grades (FAIL at 0.892 ns),+35.0 (0.943 ns); -16.0 (0.892 ns),0; -1983.3,+8.6,,,,,top_13_flat_timing_signoff_timer.rst
 top_14,merge_engine,53492c6,whole sign-off at both grades (PASS),+78.4 (892 ps) / +122.6 (943 ps),0,+11.3,0,0,4475,27949,top_14_fast_grade_top.rst
 release_02,all eight configurations,fe7c3e2,whole sign-off from a clean checkout at both grades (PASS),+24.9 partition / +78.4 top (892 ps),0,+3.0 / +11.3,0,0,4834 / 4475,32007 / 27949,release_02_clean_checkout.rst
+top_15,merge_engine,f8ffde8,flat timing with the top's own port reference and the hand-off models in sign-off's timer on the 1.1 layouts (PASS both revisions),+24.9 (892 ps) / +75.9 (943 ps),0,+11.3 / +3.1,,,,,top_15_flat_ports_and_handoff_models.rst
