@@ -368,7 +368,7 @@ foreach inst $spare_flops {
 }
 foreach clock [dict keys $clock_nets] {
   set net [dict get $clock_nets $clock]
-  if {[$net getName] in $used_clocks} {
+  if {$clusters == 0 || [$net getName] in $used_clocks} {
     continue
   }
   set places [lsearch -all -inline -index 2 $flop_places $clock]
