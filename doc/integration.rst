@@ -445,9 +445,15 @@ side has an arc for them.
 The reject revision
 ~~~~~~~~~~~~~~~~~~~
 
-The reject revision changes the partition alone, so its top is the base top's routed layout,
-timed with the reject partition's views, and only the top's GDS is merged again. Its sources
-are named by three variables:
+The reject revision changes the partition alone, and there in the metal layers only: it is
+made on the base partition's spare cells, with the same cells in the same places, fill
+included (Alignment reject ECO, section Metal-only change). It shares the base's base layers,
+so it can follow the base as a respin of the metal masks. A layer-by-layer comparison of the two
+partitions' GDS (run ``plane_14``) finds V1, M2, V2, M3, V3, M4, V4 and M5 changed, and M1,
+V0 and every layer below them identical. M6 and above carry no partition wiring. The top's
+logic and layout do not change, so its top is the base top's routed layout, timed with the
+reject partition's views, and only the top's GDS is merged again. Its sources are named by
+three variables:
 
 - ``HANDOFF_PLANE_reject``, the partition's layout folder (by default
   ``build/merge_plane_reject/layout``). It holds ``final.odb``, ``final.v``, ``final.spef``,

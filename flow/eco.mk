@@ -113,6 +113,13 @@ $(REJECT_DIR)/final.gds: $(REJECT_DIR)/final.def $(REJECT_DIR)/klayout.lyt $(PLA
 	  -rd out_file=$@ -rd tech_file=$(REJECT_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py,$(REJECT_DIR)/final_gds.log)
 
+# Layers of the partition's GDS that differ from the base's, as a report
+$(REJECT_DIR)/layers.txt: $(PLANE_DIR)/final.gds $(REJECT_DIR)/final.gds flow/eco/layer_diff.py
+	@echo "eco: layers changed against the base"
+	@python3 flow/eco/layer_diff.py $(PLANE_DIR)/final.gds $(REJECT_DIR)/final.gds \
+	  --names $(ASAP7)/KLayout/asap7.lyp > $@.tmp && mv $@.tmp $@
+	@grep differs $@
+
 $(REJECT_DIR)/final.png: $(REJECT_DIR)/final.def flow/picture.tcl
 	@$(plane_env) INPUT_DEF=$< OUTPUT_IMAGE=$@ IMAGE_RESOLUTION=0.08 \
 	  $(call run_picture,$(REJECT_DIR)/final_picture.log)
@@ -167,7 +174,8 @@ $(REJECT_TOP_DIR)/route_start.def: $(TOP_DIR)/9_route.odb flow/eco/route_def.tcl
 reject-patch: $(REJECT_DIR)/1_patch.odb
 reject-route: $(REJECT_DIR)/3_route.odb
 reject-plane-final: $(REJECT_DIR)/final.def $(REJECT_DIR)/final.gds $(REJECT_DIR)/final.png $(REJECT_VIEWS) \
-  $(REJECT_DIR)/final.spef $(REJECT_DIR)/scan_chains.txt $(REJECT_DIR)/change_paths.log
+  $(REJECT_DIR)/final.spef $(REJECT_DIR)/scan_chains.txt $(REJECT_DIR)/change_paths.log \
+  $(REJECT_DIR)/layers.txt
 reject-top-final: $(REJECT_TOP_DIR)/final.gds $(REJECT_TOP_DIR)/route_start.def
 reject-final: reject-plane-final reject-top-final
 
