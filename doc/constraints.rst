@@ -118,6 +118,13 @@ The same delay applies to every input and output of the partition in ``func``, i
 synchronized reset, which the top drives from a register. In ``shift`` every port has 3000 ps,
 as at the top. The partition's sign-off configuration holds these budgets as its own limits.
 
+The minimum delay of every input is 0, counted from the tree's mean arrival. The layout's
+repair sessions after the clock tree and at global routing set ``PORT_HOLD_MARGIN`` to 12 ps,
+and the SDC then gives the inputs a minimum delay of -12 ps, so that the repair leaves the
+input paths 12 ps more hold than its own margin. Detailed routing took about 11 ps from the
+``scan_in[0]`` path after the repair in release 1.1 (``plane_12``). Sign-off, the timing views
+and the final stage's reports leave the variable unset.
+
 Exceptions
 ----------
 

@@ -5,7 +5,9 @@ These notes derive the sizes and margins that the layout scripts in ``flow/`` bu
 partition ``merge_plane`` and the top level ``merge_engine``. The plan behind them is the
 Floorplan section of the specification. Sizes and places come from the build of the 1.12 GHz
 layouts in the commit that adds runs ``plane_12`` and ``top_14`` (partition synthesis 29,307
-cells, top 17,963), and are the only statement of them in the documents. Placement figures
+cells, top 17,963), and are the only statement of them in the documents. Release 1.2 keeps
+them and adds the spare cells (section Spare cells); its clock tree figures below are those of
+``plane_13`` (top synthesis 18,228 cells). Placement figures
 below come from the runs that they name. The layouts are built at 892 ps, so the flow's setup
 figures are at that period, and sign-off figures are those of the 1.12 GHz configurations
 unless the other grade is named. Every timing figure runs through the SRAMs' typical-only
@@ -471,10 +473,12 @@ repaired with ``scan_en`` free, so that the shift paths are mended too (``plane_
 The repairs aim at 6 ps of setup slack here and at 0 ps after global routing, where the layout
 tool's timer reads setup below sign-off (``plane_11``). Hold repair aims at 15 ps at both
 stages, because hold inside a partition reads a few ps worse in flat timing with the top
-(``runs/plane_06_hold_margin.rst``). The worst hold path runs from ``scan_in[0]``, whose
-minimum input delay is 0, into the first flop of chain 0. Detailed routing takes about 11 ps
-of its slack, and sign-off finds +3.0 ps at FF where the flow's estimate on extracted wires is
-+4.3 ps. A margin of 15 ps instead of 10 ps did not move it (``plane_12``).
+(``runs/plane_06_hold_margin.rst``). In release 1.1 the worst hold path ran from
+``scan_in[0]``, whose minimum input delay is 0, into the first flop of chain 0: detailed routing
+took about 11 ps of its slack, and sign-off found +3.0 ps at FF (``plane_12``). The repair
+sessions therefore read the input ports' minimum delays 12 ps early (``PORT_HOLD_MARGIN``, set
+by ``flow/plane.mk`` for the clock tree and global route stages only). Sign-off's worst hold is
+now +12.2 ps, on an inner path, and every input port's path has more (``plane_13``).
 
 .. list-table::
    :header-rows: 1
@@ -483,21 +487,25 @@ of its slack, and sign-off finds +3.0 ps at FF where the flow's estimate on extr
      - SS
      - TT
      - FF
+   * - clock pins, the 31 spare flops among them
+     - 5,400
+     -
+     -
    * - mean arrival at the registers
-     - 277 ps
-     - 195 ps
-     - 149 ps
+     - 265 ps
+     - 187 ps
+     - 143 ps
    * - largest skew, any corner
-     - 12.9 ps
+     - 15.9 ps
      -
      -
    * - port registers from the mean, largest
-     - 6.5 ps (limit 44.6 ps)
+     - 7.7 ps (limit 44.6 ps)
      -
      -
    * - clock slew at the registers
      -
-     - 30 ps (limit 60 ps)
+     - 26 ps (limit 60 ps)
      -
 
 The 34 clock gates, six of them on the SRAM clocks, are reached about 186 ps before their
