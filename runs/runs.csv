@@ -36,3 +36,6 @@ top_13,merge_engine,8bf0687,flat timing in sign-off's timer on the 1.0 layouts a
 top_14,merge_engine,53492c6,whole sign-off at both grades (PASS),+78.4 (892 ps) / +122.6 (943 ps),0,+11.3,0,0,4475,27949,top_14_fast_grade_top.rst
 release_02,all eight configurations,fe7c3e2,whole sign-off from a clean checkout at both grades (PASS),+24.9 partition / +78.4 top (892 ps),0,+3.0 / +11.3,0,0,4834 / 4475,32007 / 27949,release_02_clean_checkout.rst
 top_15,merge_engine,f8ffde8,flat timing with the top's own port reference and the hand-off models in sign-off's timer on the 1.1 layouts (PASS both revisions),+24.9 (892 ps) / +75.9 (943 ps),0,+11.3 / +3.1,,,,,top_15_flat_ports_and_handoff_models.rst
+plane_13,merge_plane and merge_engine,98c04cd,whole sign-off with spare cells at both grades (PASS partition; top all but record),+20.3 partition / +51.9 top (892 ps),0,+12.2 / +10.1,0,0,4922 / 4363,32894 / 26416,plane_13_spare_cells.rst
+plane_13b,merge_plane and merge_engine,ae6288b,power and clock checks of the same build without spare cells,,,,,,,,plane_13_spare_cells.rst
+plane_14,merge_plane_reject,39c3671,metal-only reject revision on the spares: whole sign-off at both grades (all but record),+20.3 (892 ps) / +56.3 (943 ps),0,+12.2,0,0,4922,32894,plane_14_metal_only_reject.rst
