@@ -607,7 +607,8 @@ Checks
 ------
 
 ``flow/checks/floorplan_check.py`` holds the placed DEF and the flow's settings to these
-targets: utilization, keep-outs, the accumulator channel and its mouths, the change area, pin
-sides and layers, macro orientation and place, routing layers against the specification's top
+targets: utilization, keep-outs, the accumulator channel and its mouths, no reserved area
+left (the spare pools took its place; release 1.1's placement fails that item), pin sides and
+layers, macro orientation and place, routing layers against the specification's top
 layer, and that every flop is a scan flop on ``scan_en``. ``make plane-check`` and ``make
 top-check`` run it.

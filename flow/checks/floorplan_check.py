@@ -31,7 +31,6 @@ PIN_LAYERS = {"plane": {"M3", "M4", "M5"}, "top": {"M3", "M4", "M5", "M6", "M7"}
 
 # Macro orientations in DEF terms (N is R0, FN is MY); no macro may be rotated
 PLANE_MACROS = [("tbank", "FN"), ("wbank", "FN"), ("sbank", "N")]
-ECO_AREA_UM2 = (150.0, 600.0)
 MOUTH_DEPTH_UM = 6.0
 MOUTH_MAX_DENSITY = 0.60
 MAX_UTILIZATION = 0.70
@@ -379,12 +378,8 @@ def check_plane_macros(layout, sizes, classes, macros, settings, failures):
         failures.check(density <= MOUTH_MAX_DENSITY, "channel %d mouth density %.0f%%, at most %.0f%%" % (
             pair, 100 * density, 100 * MOUTH_MAX_DENSITY))
 
-    areas = [(b[3][2] - b[3][0]) * (b[3][3] - b[3][1]) for b in eco]
-    failures.check(len(eco) == 1 and ECO_AREA_UM2[0] <= areas[0] <= ECO_AREA_UM2[1],
-                   "ECO area: %d soft blockage(s), %s um2" % (len(eco), ", ".join("%.0f" % a for a in areas)))
-    if len(eco) == 1:
-        density = cell_density(layout, sizes, classes, eco[0][3])
-        failures.check(density <= 0.10, "ECO area kept free: %.0f%% used" % (100 * density))
+    # The spare pools, inserted after this placement, take the place of a reserved area.
+    failures.check(not eco, "no reserved soft blockage left: %d found" % len(eco))
 
 
 def check_top_macros(layout, sizes, macros, settings, failures):
