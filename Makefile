@@ -342,6 +342,22 @@ signoff-reject-top: signoff-reject-plane reject-top-final
 signoff-reject-top-fast: signoff-reject-plane-fast reject-top-final
 	$(SIGNOFF) run signoff/$(TOP)_fast_reject.toml $(SIGNOFF_FLAGS)
 
+# SPARE MAPS
+# Where the spare cells of each level stand, drawn from the final DEFs for doc/
+SPARE_MAPS := $(BUILD)/spare_maps/$(PLANE).png $(BUILD)/spare_maps/$(TOP).png
+
+$(BUILD)/spare_maps/$(PLANE).png: $(PLANE_DIR)/final.def flow/spare_map.py
+	mkdir -p $(@D)
+	python3 flow/spare_map.py --def $< $(foreach lef,$(PLANE_MACRO_LEFS),--lef $(lef)) --out $@
+
+$(BUILD)/spare_maps/$(TOP).png: $(TOP_DIR)/final.def $(PLANE_DIR)/views/$(PLANE).lef flow/spare_map.py
+	mkdir -p $(@D)
+	python3 flow/spare_map.py --def $< --lef $(ASAP7)/lef/fakeram7_256x256.lef \
+	  --lef $(PLANE_DIR)/views/$(PLANE).lef --out $@
+
+.PHONY: spare-maps
+spare-maps: $(SPARE_MAPS)
+
 .PHONY: clean
 clean:
 	rm -rf $(PLANE_SYNTH_DIR) $(TOP_SYNTH_DIR) $(REJECT_PLANE_SYNTH_DIR) $(BUILD)/equiv $(BUILD)/stamps $(CI) $(BUILD)/bench

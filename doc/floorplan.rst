@@ -401,12 +401,33 @@ Top
 ~~~
 
 The top has no pool. Its spread is 15 clusters on a 23.7 um grid, about 1% of the 20,891
-cells placed before the spares, and none stands over the partition array or the line buffer
-block, which keeps them out of the channels that carry the feeds to the east column and out
+cells placed before the spares (0.8% of the 26,416 cells of the routed top), and none stands
+over the partition array or the line buffer block, which keeps them out of the channels that carry the feeds to the east column and out
 of the overlap-add channel under the notch. One more cluster stands beside the ``clk_isp``
 flops of the egress FIFO (at 247.2, 17.8 um), so that the ISP side has a spare flop too. In
 all: 208 gates, 16 flops (15 on ``clk_core``, one on ``clk_isp``) and 16 tie cells,
 26.1 um\ :sup:`2`. The top's reject revision changes nothing in the top.
+
+Maps
+~~~~
+
+``make spare-maps`` draws where the spares stand from each level's final DEF
+(``flow/spare_map.py``): spare gates in yellow, spare flops in red, macros in blue, each spare
+enlarged to a 1 um square. The partition's map shows the accumulator pool as two columns of
+groups over the contribution registers, the sequencer pool to their west and the 21 clusters.
+The top's map shows that its clusters stand only in the gap between the partition array and
+the line buffers and along the egress logic below the line buffers. The grid's points in the
+12 um ingress strip on the west edge all fell within the 3 um clearance from the partitions,
+so the ingress logic has no cluster near it. Drawing the points from the free area, rather than
+from a fixed grid, would mend that; it was not done in this release.
+
+.. image:: merge_plane_spares.png
+   :width: 300
+   :alt: Spare cells of the partition
+
+.. image:: merge_engine_spares.png
+   :width: 400
+   :alt: Spare cells of the top level
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
