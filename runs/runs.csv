@@ -39,3 +39,4 @@ top_15,merge_engine,f8ffde8,flat timing with the top's own port reference and th
 plane_13,merge_plane and merge_engine,98c04cd,whole sign-off with spare cells at both grades (PASS partition; top all but record),+20.3 partition / +51.9 top (892 ps),0,+12.2 / +10.1,0,0,4922 / 4363,32894 / 26416,plane_13_spare_cells.rst
 plane_13b,merge_plane and merge_engine,ae6288b,power and clock checks of the same build without spare cells,,,,,,,,plane_13_spare_cells.rst
 plane_14,merge_plane_reject,39c3671,metal-only reject revision on the spares: whole sign-off at both grades (all but record),+20.3 (892 ps) / +56.3 (943 ps),0,+12.2,0,0,4922,32894,plane_14_metal_only_reject.rst
+release_03,all eight configurations,1829867,whole sign-off from a clean checkout at both grades (PASS; reject tops rerun after a full disk),+20.3 partition / +51.9 top (892 ps),0,+12.2 / +10.1,0,0,4922 / 4363,32894 / 26416,release_03_clean_checkout.rst
