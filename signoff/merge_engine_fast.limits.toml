@@ -91,3 +91,8 @@ max = 98200
 [[goal]]
 figure = "bench_tile_cycles"       # steady-state cycles per 16 x 16 tile, bursts of 8 frames
 max = 2304                         # (8 + 1) x 16 x 16
+
+# POWER
+[[goal]]
+figure = "power_mw"                # with the four partitions, sustained workload at TT, 1.12 GHz
+max = 217.0

@@ -34,3 +34,8 @@ fakeram_256x64 = 3.0
 [[goal]]
 figure = "die_area_um2"            # rectangle sized at 52% starting utilization of the frozen netlist
 max = 14100
+
+# POWER
+[[goal]]
+figure = "power_mw"                # sustained workload at TT, 1.12 GHz
+max = 47.25
