@@ -294,6 +294,67 @@ Large register groups (the FFT delay lines and the pipeline stages) are clock-ga
 ``advance`` through the clock gate wrapper, whose test enable is ``scan_en``. Each SRAM's
 clock is gated by its own request, which includes ``advance``, in the same way.
 
+Pass-type clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Some groups work only in some passes. Their gates take ``advance`` AND a window that is open
+while the group holds data of a pass that uses it. Each window is stated at the group's own
+point in the pipeline, counted in advance cycles from the start of a pass at the sequencer
+(the pop of its first feed beat), and decoded from the pass stages and the pass register.
+These change only on ``advance``, so a stall on a window's first or last slot keeps the window
+as it is until the advance that it waits for. A window may open early and close late, never
+the other way. ``scan_en`` opens every gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Used in
+     - Opens at
+     - Closes after
+   * - Window unit
+     - all of the unit
+     - forward passes
+     - 0, the pop of the pass's first sample
+     - 259, the row input's slot 255 of the pass
+   * - Magnitude and weight (both gates)
+     - all of the unit
+     - forward passes
+     - 310, the weight point's slot 0
+     - 577, the accumulator read point's slot 255
+   * - Divider (both gates)
+     - all of the unit
+     - FN, the last frame of a tile
+     - 322, the accumulator read of FN's first bin
+     - 592, the q write of FN's last bin
+   * - Accumulator contribution registers
+     - ``contrib_*``
+     - forward passes
+     - 322, the read point's slot 0
+     - 577, the read point's slot 255
+   * - Accumulator compare registers
+     - ``shift_*``, ``keep_*``, ``align``, ``new_e``
+     - forward passes
+     - 323, the compare point's slot 0
+     - 578, the compare point's slot 255
+   * - SRAM holding registers
+     - ``rd_hold`` of each wrapper
+     - cycles after a read
+     - the cycle after a read request
+     - that cycle
+
+The divider's window lies past the end of FN at the sequencer, in the F1 and I passes of the
+next tile, so its pass stages take the tag of the previous pass (offsets over 256). Outside
+its window a group keeps its registers, and no other unit reads its output there. The gated
+groups have no reset. Unknown values after reset leave the divider within its 12 stages, before
+its first q write, and the other groups before their first output is taken.
+
+An assertion in the partition and in the accumulator holds that every advance inside each
+window clocks its group. The windows there are stated from the points that put data into the
+group and take it out (the pop and row input, the weight and read points, the read point of
+FN and the q write).
+
 Feed buffer
 ~~~~~~~~~~~
 

@@ -2,7 +2,7 @@
 module sram_256x32 (
   input  logic        clk,
   input  logic        rst_n,         // the check waits for it; the RAM itself has no reset
-  input  logic        test_enable,   // scan shift: RAM clock on
+  input  logic        test_enable,   // scan shift: RAM and holding register clocks on
   input  logic        rd_req,
   input  logic [7:0]  rd_addr,
   input  logic        wr_req,
@@ -39,14 +39,22 @@ module sram_256x32 (
   );
 
   // HOLDING REGISTER
+  // Clock gated by the returned read, so that its clock runs only in cycles that load it.
   always_ff @(posedge clk) begin
     read_done <= rd_req;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rd_hold <= rd_data;
-    end
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    rd_hold <= rd_data;
   end
 
   // ONE REQUEST PER CYCLE

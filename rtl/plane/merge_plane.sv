@@ -181,6 +181,10 @@ module merge_plane
   logic        q_write;
   logic        q_write_pair;
   logic [7:0]  q_write_bin;
+  logic        window_busy;
+  logic        magpow_busy;
+  logic        divider_busy;
+  logic        weight_forward;
 
   plane_sequencer #(
     .OFF_QREAD  (OFF_QREAD),
@@ -235,15 +239,51 @@ module merge_plane
     .acc_divide       (acc_divide),
     .q_write          (q_write),
     .q_write_pair     (q_write_pair),
-    .q_write_bin      (q_write_bin)
+    .q_write_bin      (q_write_bin),
+    .window_busy      (window_busy),
+    .magpow_busy      (magpow_busy),
+    .divider_busy     (divider_busy),
+    .weight_forward   (weight_forward)
   );
+
+  // PASS-TYPE CLOCK GATES
+  // The window unit, the magnitude pipeline and the divider each clock their registers
+  // through gates whose enable is the unit's advance input. Here that input is advance AND the
+  // group's window, so a group is clocked only in the passes that use it: the window unit and
+  // the magnitude pipeline in forward passes, the divider on the last frame's sums. Outside
+  // its window a group holds its registers, and nothing reads its output there. scan_en
+  // opens every gate inside the units.
+  logic window_advance;
+  logic magpow_advance;
+  logic divider_advance;
+
+  assign window_advance = advance && window_busy;
+  assign magpow_advance = advance && magpow_busy;
+  assign divider_advance = advance && divider_busy;
+
+  // Every advance inside a window clocks its group. Each window is stated here from the
+  // points of the pipeline that put data into the group and take it out, which change only
+  // on advance, so an advance after a stall on a window's first or last slot is judged too.
+  // Window unit: from the pop of a forward pass's sample to the row input that takes it.
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) ##1 (((pop || (advance && row_forward)) == 1'b0) || window_advance))
+    else $error("merge_plane: an advance inside the window unit's window did not clock it");
+
+  // Magnitude pipeline: from the weight point of a forward pass to the accumulator read point
+  // whose contribution registers take its output.
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) ##1 (((advance && (weight_forward || acc_write || acc_to_tail_a || acc_to_tail_b || acc_divide)) == 1'b0) || magpow_advance))
+    else $error("merge_plane: an advance inside the magnitude pipeline's window did not clock it");
+
+  // Divider: from the accumulator read of the last frame's first bin to the q write of its
+  // last bin.
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) ##1 (((advance && (acc_divide || q_write)) == 1'b0) || divider_advance))
+    else $error("merge_plane: an advance inside the divider's window did not clock it");
 
   // WINDOW
   logic [15:0] window_y;
 
   plane_window u_window (
     .clk     (clk_core),
-    .advance (advance),
+    .advance (window_advance),
     .scan_en (scan_en),
     .sample  (head[24:11]),
     .row     (window_row),
@@ -337,7 +377,7 @@ module merge_plane
 
   plane_magpow u_magpow (
     .clk     (clk_core),
-    .advance (advance),
+    .advance (magpow_advance),
     .scan_en (scan_en),
     .x_re    (col_out_re),
     .x_im    (col_out_im),
@@ -394,7 +434,7 @@ module merge_plane
   // DIVIDER
   plane_divider u_divider (
     .clk     (clk_core),
-    .advance (advance),
+    .advance (divider_advance),
     .scan_en (scan_en),
     .s_re    (div_s_re),
     .s_im    (div_s_im),

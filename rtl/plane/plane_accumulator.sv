@@ -58,16 +58,25 @@ module plane_accumulator
   logic add_to_tail_b;
   logic add_divide;
 
+  // The contribution and compare groups work in forward passes only: each is clocked on an
+  // advance whose slot at its own point belongs to a forward pass. Those slots are the ones
+  // that write a sum, keep it in a tail register or send it to the divider. The decodes
+  // change only on advance, so a stall never closes a window early.
+  logic contrib_busy;
+  logic compare_busy;
+
+  assign contrib_busy = acc_write || acc_to_tail_a || acc_to_tail_b || acc_divide;
+
   clock_gate u_contrib_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance && contrib_busy),
     .test_enable (scan_en),
     .gclk        (contrib_clk)
   );
 
   clock_gate u_compare_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance && compare_busy),
     .test_enable (scan_en),
     .gclk        (compare_clk)
   );
@@ -167,6 +176,8 @@ module plane_accumulator
       compare_write_pair <= acc_write_pair;
     end
   end
+
+  assign compare_busy = compare_write || compare_to_tail_a || compare_to_tail_b || compare_divide;
 
   // ADD POINT CONTROL
   logic       add_write;
@@ -468,5 +479,14 @@ module plane_accumulator
                  | ({32{qread_weight[0] && !fresh}} & weight_rd_hold[0])
                  | ({32{qread_weight[1] && !fresh}} & weight_rd_hold[1]);
   end
+
+  // CLOCK WINDOW CHECKS
+  // Every advance of a forward pass's slot at a group's point clocks the group; a slot that
+  // reads the banks or a tail register is one of them.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##1 (((advance && (contrib_busy || acc_from_banks || acc_from_tail_a || acc_from_tail_b)) == 1'b0) || (advance && contrib_busy)))
+    else $error("plane_accumulator: a forward slot at the read point did not clock the contribution registers");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##1 (((advance && (compare_busy || compare_bank[0] || compare_bank[1] || compare_from_tail_a || compare_from_tail_b)) == 1'b0) || (advance && compare_busy)))
+    else $error("plane_accumulator: a forward slot at the compare point did not clock the compare registers");
 
 endmodule

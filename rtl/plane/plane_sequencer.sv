@@ -55,7 +55,13 @@ module plane_sequencer #(
   output logic       acc_divide,
   output logic       q_write,
   output logic       q_write_pair,
-  output logic [7:0] q_write_bin
+  output logic [7:0] q_write_bin,
+
+  // Pass-type clock windows, each at its own group's point; the gates still need advance.
+  output logic       window_busy,            // window unit: the feed pop to the row input
+  output logic       magpow_busy,            // magnitude pipeline: weight input to accumulator read
+  output logic       divider_busy,           // divider: FN's accumulator read to its last q write
+  output logic       weight_forward          // the weight point is in a forward pass (checks)
 );
 
   // PASS TAG
@@ -388,6 +394,21 @@ module plane_sequencer #(
   assign q_write_pair = qwrite_tag.pair;
   assign q_write_bin = {qwrite_slot[7:4],
                         qwrite_slot[0], qwrite_slot[1], qwrite_slot[2], qwrite_slot[3]};
+
+  // CLOCK WINDOWS
+  // Each window is decoded from pass stages and the pass register, which change only on
+  // advance, so a stall never closes a window before the advance that it waits for. A window
+  // spans a forward pass at the group's input point and the same pass at the point that
+  // takes the group's output, which overlap, so it has no gap inside a pass.
+  // Window unit: samples enter at the pop (the sequencer's slot) and leave at the row input.
+  assign window_busy = (pass == PASS_FRAME) || (row_tag.kind == KIND_FRAME);
+  // Magnitude pipeline: the column output enters at the weight point and the contribution
+  // leaves at the accumulator's read point, where the contribution registers take it.
+  assign magpow_busy = (weight_tag.kind == KIND_FRAME) || accum_frame;
+  // Divider: from the accumulator read of the last frame's first bin, which is a pass behind
+  // the sequencer and so takes the previous pass's tag, to the q write of its last bin.
+  assign divider_busy = acc_divide || q_write;
+  assign weight_forward = (weight_tag.kind == KIND_FRAME);
 
   // CHECKS
   // A check is judged one cycle after its attempt starts, so the start state that the first
