@@ -82,12 +82,46 @@ foreach instance $::env(PARTITION_INSTANCES) {
 # registers would move that mean, so it is taken over the top's registers alone, and the register
 # nearest it is handed to the constraints in PORT_REFERENCE_PINS. With PORT_REFERENCE set to all,
 # the constraints take the mean over every register, as the check did before.
-proc top_reference {clock partitions} {
+#
+# The timer also lists the line-buffer SRAMs' clock pins as registers, because their Liberty has
+# setup and hold checks on clk. The top's own timing counts no macro pin, so memories are left out
+# of the mean as well. The registers that remain must be exactly those of the top's sign-off run
+# in the same mode and corner, which sits two folders above the netlist it left.
+proc signoff_registers {path} {
+  if {![file readable $path]} {
+    error "no register list of the top's own sign-off run at $path"
+  }
+  set registers [dict create]
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "sink"} {
+      continue
+    }
+    if {[llength $fields] != 4} {
+      close $handle
+      error "unparsed sink row in $path: $line"
+    }
+    dict lappend registers [lindex $fields 1] [lindex $fields 2]
+  }
+  close $handle
+  if {[dict size $registers] == 0} {
+    error "no sink rows in $path"
+  }
+  return $registers
+}
+
+proc top_reference {clock partitions signoff} {
   set pins {}
   set times {}
+  set memories {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     if {[lsearch -exact $partitions [lindex [split $name /] 0]] >= 0} {
+      continue
+    }
+    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+      lappend memories $name
       continue
     }
     set early [get_property $pin arrival_min_rise]
@@ -101,6 +135,41 @@ proc top_reference {clock partitions} {
   if {[llength $times] == 0} {
     error "no register of the top is clocked by $clock"
   }
+
+  # Same registers as sign-off
+  foreach name $memories {
+    puts "memory clock pin left out $clock $name"
+  }
+  set here [lsort -unique [lmap entry $pins {lindex $entry 0}]]
+  set there {}
+  if {[dict exists $signoff $clock]} {
+    set there [lsort -unique [dict get $signoff $clock]]
+  }
+  set only_here {}
+  foreach name $here {
+    if {[lsearch -exact -sorted $there $name] < 0} {
+      lappend only_here $name
+    }
+  }
+  set only_there {}
+  foreach name $there {
+    if {[lsearch -exact -sorted $here $name] < 0} {
+      lappend only_there $name
+    }
+  }
+  puts [format "registers of the top %s %d here, %d in sign-off's run, %d memories left out, %d differ" \
+    $clock [llength $here] [llength $there] [llength $memories] \
+    [expr {[llength $only_here] + [llength $only_there]}]]
+  foreach name $only_here {
+    puts "register only here $clock $name"
+  }
+  foreach name $only_there {
+    puts "register only in sign-off's run $clock $name"
+  }
+  if {[llength $only_here] + [llength $only_there] > 0} {
+    error "the registers of the top clocked by $clock differ from sign-off's run"
+  }
+
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set ranked [lmap entry $pins {list [expr {abs([lindex $entry 2] - $mean)}] {*}$entry}]
   lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin latency
@@ -126,10 +195,13 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 if {$::env(PROPAGATED) && $::env(PORT_REFERENCE) eq "top"} {
+  set signoff_run [file dirname [file dirname $::env(TOP_NETLIST)]]
+  set corner [file rootname [file tail $::env(TOP_SPEF)]]
+  set signoff [signoff_registers [file join $signoff_run timing $::env(MODE) $corner sta.tsv]]
   set ::PORT_REFERENCE_PINS [dict create]
   foreach clock [all_clocks] {
     dict set ::PORT_REFERENCE_PINS [get_name $clock] \
-      [top_reference [get_name $clock] $::env(PARTITION_INSTANCES)]
+      [top_reference [get_name $clock] $::env(PARTITION_INSTANCES) $signoff]
   }
 } elseif {$::env(PROPAGATED)} {
   puts "port reference every register"
