@@ -2,7 +2,7 @@
 """Runs the partition's window-edge bench, in Verilator and, with --simulator, in the simulator.
 
 With --early GROUP the bench runs instead on a copy of the RTL whose window of GROUP closes
-early (--kind early: one slot early, --kind ahead: after a stall), and some run must fail.
+early (--kind early: --short slots early, --kind ahead: after a stall), and some run must fail.
 --no-assert leaves the RTL's assertions out of the Verilator build, so that only the bench's
 comparison with the model can fail it.
 """
@@ -49,14 +49,14 @@ STALL_COUNTER = """logic [15:0] stalled_cycles;
   """
 
 
-def edited_line(group, kind):
+def edited_line(group, kind, short):
     old, template, slot = WINDOWS[group]
     if kind == "early":
-        return old, template.format(close="%s != 8'd255" % slot)
+        return old, template.format(close="%s < 8'd%d" % (slot, 256 - short))
     return old, STALL_COUNTER + template.format(close="({8'd0, %s} + stalled_cycles < 16'd256)" % slot)
 
 
-def early_copy(group, kind, folder):
+def early_copy(group, kind, short, folder):
     """A copy of rtl/ with GROUP's window edited; its root folder, or None if the edit failed."""
     if os.path.exists(folder):
         shutil.rmtree(folder)
@@ -64,7 +64,7 @@ def early_copy(group, kind, folder):
     target = os.path.join(folder, SEQUENCER)
     with open(target) as handle:
         text = handle.read()
-    old, new = edited_line(group, kind)
+    old, new = edited_line(group, kind, short)
     if text.count(old) != 1:
         print("the line to edit for %s is not found once in %s" % (group, SEQUENCER))
         return None
@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--out", default="build/gates/bench")
     parser.add_argument("--early", choices=sorted(WINDOWS), metavar="GROUP")
     parser.add_argument("--kind", choices=("early", "ahead"), default="early")
+    parser.add_argument("--short", type=int, default=1, help="slots that an early window leaves out")
     parser.add_argument("--no-assert", action="store_true")
     parser.add_argument("--simulator", action="store_true", help="run in the simulator too")
     parser.add_argument("--timeout", type=int, default=600)
@@ -93,8 +94,9 @@ def main():
     out = os.path.join(bench_build.ROOT, args.out)
     root = bench_build.ROOT
     if args.early:
-        out = os.path.join(out, "%s_%s%s" % (args.kind, args.early, "_no_assert" if args.no_assert else ""))
-        root = early_copy(args.early, args.kind, os.path.join(out, "src"))
+        kind = args.kind if args.kind == "ahead" or args.short == 1 else "early%d" % args.short
+        out = os.path.join(out, "%s_%s%s" % (kind, args.early, "_no_assert" if args.no_assert else ""))
+        root = early_copy(args.early, args.kind, args.short, os.path.join(out, "src"))
         if root is None:
             return 1
     rtl, design = bench_build.design_rtl(args.design, root)
@@ -137,7 +139,7 @@ def main():
     else:
         good = failed > 0
         print("%s %s window%s: %d of %d runs failed, %s" % (
-            args.kind, args.early, " without assertions" if args.no_assert else "", failed, len(results),
+            kind, args.early, " without assertions" if args.no_assert else "", failed, len(results),
             "caught" if good else "NOT CAUGHT"))
     return 0 if good else 1
 
