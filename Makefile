@@ -235,6 +235,31 @@ bench:
 	$(SIGNOFF) run signoff/$(PLANE).toml --only design,bench --out $(BUILD)/bench/$(PLANE)
 	$(SIGNOFF) run signoff/$(TOP).toml --only design,bench --out $(BUILD)/bench/$(TOP)
 
+# CLOCK WINDOW EDGES
+# Stalls that the design's bench runs meet at each window's first and last slot, counted by a
+# monitor bound into the partitions, then the partition bench that stalls at every edge, on the
+# RTL and on copies whose window closes early. Outside sign-off's bench and CI.
+GATE_GROUPS = divider window magpow
+gate_sim = SIM="$(SIM)" SIM_CHECK_ARGS="$(SIM_CHECK_ARGS)"
+
+.PHONY: gates gate-stalls gate-bench gate-bench-early
+gates: gate-stalls gate-bench gate-bench-early
+
+gate-stalls:
+	python3 tb/gates/gate_stalls.py --out $(BUILD)/gates/stalls
+
+gate-bench:
+	$(gate_sim) python3 tb/gates/gate_bench.py --simulator --out $(BUILD)/gates/bench
+
+# The early copies are caught by the partition's assertions. The copies whose window runs ahead
+# during a stall are built without assertions, so that the comparison with the model must see
+# them.
+gate-bench-early:
+	for group in $(GATE_GROUPS); do \
+	  $(gate_sim) python3 tb/gates/gate_bench.py --simulator --early $$group --out $(BUILD)/gates/bench || exit 1; \
+	  python3 tb/gates/gate_bench.py --early $$group --kind ahead --no-assert --out $(BUILD)/gates/bench || exit 1; \
+	done
+
 # CI
 # Every landing: the benches of both revisions with their coverage and mutants, the partition
 # through global placement and its proof against the RTL, each level's constraints on its placed
