@@ -88,7 +88,7 @@ while read -r name args; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -v -E "^(FIGURE |- |$)" "$log" | tail -n 1)
-  if [ "$verdict" = "BENCH PASS" ] && ! grep -q -E "^%(Error|Fatal)" "$log"; then
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q -E "%(Error|Fatal)" "$log"; then
     passed=$((passed + 1))
     printf "PASS %-28s %6.1f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
   else
