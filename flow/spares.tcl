@@ -220,11 +220,27 @@ foreach {west east} $::env(SPARE_CHANNEL_PAIRS) {
 }
 puts "SPARES keep-outs: [llength $keep_out] boxes"
 
+# ROWS
+# Row boxes by their index from the core's bottom edge, so that a point is tested against the
+# rows beside it only
+lassign [box_um [$block getCoreArea]] cx0 cy0 cx1 cy1
+set row_boxes [dict create]
+foreach row [$block getRows] {
+  set box [box_um [$row getBBox]]
+  dict lappend row_boxes [expr {int(round(([lindex $box 1] - $cy0) / $row_height))}] $box
+}
+
 proc on_row {x y} {
-  foreach row [$::block getRows] {
-    lassign [box_um [$row getBBox]] x0 y0 x1 y1
-    if {$x >= $x0 + 0.5 && $x <= $x1 - 0.5 && $y >= $y0 && $y <= $y1} {
-      return 1
+  set index [expr {int(floor(($y - $::cy0) / $::row_height))}]
+  foreach near [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+    if {![dict exists $::row_boxes $near]} {
+      continue
+    }
+    foreach box [dict get $::row_boxes $near] {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 + 0.5 && $x <= $x1 - 0.5 && $y >= $y0 && $y <= $y1} {
+        return 1
+      }
     }
   }
   return 0
@@ -241,12 +257,27 @@ proc free_point {x y} {
 }
 
 # Placed cells before any spare
-set placed 0
+set logic_cells {}
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if {$type eq "CORE" && ![string match TAPCELL* [[$inst getMaster] getName]]} {
-    incr placed
+    lappend logic_cells $inst
   }
+}
+set placed [llength $logic_cells]
+
+proc centre_um {inst} {
+  set box [$inst getBBox]
+  return [list [expr {double([$box xCenter]) / $::dbu}] [expr {double([$box yCenter]) / $::dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
 # POOLS
@@ -302,11 +333,12 @@ foreach pool $::env(SPARE_POOLS) {
 }
 
 # SPREAD
-# Clusters on a grid over the rows, about SPARE_SPREAD_SHARE of the placed cells. The grid's
-# pitch is the largest that still gives enough free points, and the extra points are dropped
-# evenly.
+# Clusters over the rows, about SPARE_SPREAD_SHARE of the placed cells, at points of one of two
+# kinds (SPARE_SPREAD_POINTS). On a grid, the pitch is the largest that still gives enough free
+# points, and the extra points are dropped evenly. Over the logic, the points are picked from
+# the free points to serve the logic cells, which suits a level whose free area is a few narrow
+# strips that a grid steps over.
 set clusters [expr {int(round($::env(SPARE_SPREAD_SHARE) * $placed / $cluster_size))}]
-lassign [box_um [$block getCoreArea]] cx0 cy0 cx1 cy1
 
 proc grid_points {pitch} {
   lassign [list $::cx0 $::cy0 $::cx1 $::cy1] x0 y0 x1 y1
@@ -322,21 +354,125 @@ proc grid_points {pitch} {
   return $points
 }
 
-set pitch [expr {sqrt(($cx1 - $cx0) * ($cy1 - $cy0) / max(1, $clusters))}]
-set points [grid_points $pitch]
-while {[llength $points] < $clusters && $pitch > 4.0} {
-  set pitch [expr {$pitch * 0.97}]
+proc nearest_point {place points} {
+  set best {}
+  set best_distance Inf
+  foreach point $points {
+    set gap [distance $place $point]
+    if {$gap < $best_distance} {
+      set best $point
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+proc nearest_index {place points} {
+  set best 0
+  set best_distance Inf
+  set index 0
+  foreach point $points {
+    set gap [distance $place $point]
+    if {$gap < $best_distance} {
+      set best $index
+      set best_distance $gap
+    }
+    incr index
+  }
+  return [list $best $best_distance]
+}
+
+set spread_points grid
+if {[info exists ::env(SPARE_SPREAD_POINTS)]} {
+  set spread_points $::env(SPARE_SPREAD_POINTS)
+}
+if {$spread_points eq "grid"} {
+  set pitch [expr {sqrt(($cx1 - $cx0) * ($cy1 - $cy0) / max(1, $clusters))}]
   set points [grid_points $pitch]
+  while {[llength $points] < $clusters && $pitch > 4.0} {
+    set pitch [expr {$pitch * 0.97}]
+    set points [grid_points $pitch]
+  }
+  if {[llength $points] < $clusters} {
+    error "only [llength $points] free points for $clusters clusters"
+  }
+  set chosen {}
+  for {set index 0} {$index < $clusters} {incr index} {
+    lappend chosen [lindex $points [expr {int(floor(double($index) * [llength $points] / $clusters))}]]
+  }
+  puts [format "SPARES spread: %d clusters of %d cells on a %.1f um grid (%d free points)" \
+    $clusters $cluster_size $pitch [llength $points]]
+} elseif {$spread_points eq "logic"} {
+  # Free points every 1 um along every fourth row
+  set points {}
+  for {set y $cy0} {$y < $cy1} {set y [expr {$y + 4 * $row_height}]} {
+    for {set x [expr {$cx0 + 0.5}]} {$x < $cx1} {set x [expr {$x + 1.0}]} {
+      if {[free_point $x $y]} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  if {[llength $points] < $clusters} {
+    error "only [llength $points] free points for $clusters clusters"
+  }
+  set cells [lmap inst $logic_cells {centre_um $inst}]
+
+  # Farthest first
+  # The first cluster goes to the free point nearest the cell farthest from the cells' median,
+  # and each next one to the free point nearest the cell farthest from every cluster so far.
+  set middle [list [median [lmap cell $cells {lindex $cell 0}]] [median [lmap cell $cells {lindex $cell 1}]]]
+  set target [lindex [lsort -real -decreasing -index 1 \
+    [lmap cell $cells {list $cell [distance $cell $middle]}]] 0 0]
+  set chosen {}
+  set gaps [lmap cell $cells {expr {Inf}}]
+  while {[llength $chosen] < $clusters} {
+    set point [nearest_point $target $points]
+    lappend chosen $point
+    set gaps [lmap cell $cells gap $gaps {expr {min($gap, [distance $cell $point])}}]
+    set far 0
+    set index 0
+    foreach gap $gaps {
+      if {$gap > [lindex $gaps $far]} {
+        set far $index
+      }
+      incr index
+    }
+    set target [lindex $cells $far]
+  }
+  set start_largest [tcl::mathfunc::max {*}$gaps]
+  set start_mean [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
+
+  # Medians
+  # Each cluster then moves to the free point nearest the median of the cells that it serves,
+  # until no cluster moves.
+  for {set round 1} {$round <= 30} {incr round} {
+    set served [dict create]
+    foreach cell $cells {
+      dict lappend served [lindex [nearest_index $cell $chosen] 0] $cell
+    }
+    set moved {}
+    set index 0
+    foreach point $chosen {
+      if {[dict exists $served $index]} {
+        set group [dict get $served $index]
+        set middle [list [median [lmap cell $group {lindex $cell 0}]] [median [lmap cell $group {lindex $cell 1}]]]
+        set point [nearest_point $middle $points]
+      }
+      lappend moved $point
+      incr index
+    }
+    if {$moved eq $chosen} {
+      break
+    }
+    set chosen $moved
+  }
+  set gaps [lmap cell $cells {lindex [nearest_index $cell $chosen] 1}]
+  puts [format "SPARES spread: %d clusters of %d cells at %d free points over the logic, farthest first %.1f um largest and %.1f um mean, after %d rounds of medians %.1f and %.1f um" \
+    $clusters $cluster_size [llength $points] $start_largest $start_mean $round \
+    [tcl::mathfunc::max {*}$gaps] [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]]
+} else {
+  error "SPARE_SPREAD_POINTS is $spread_points, not grid or logic"
 }
-if {[llength $points] < $clusters} {
-  error "only [llength $points] free points for $clusters clusters"
-}
-set chosen {}
-for {set index 0} {$index < $clusters} {incr index} {
-  lappend chosen [lindex $points [expr {int(floor(double($index) * [llength $points] / $clusters))}]]
-}
-puts [format "SPARES spread: %d clusters of %d cells on a %.1f um grid (%d free points)" \
-  $clusters $cluster_size $pitch [llength $points]]
 
 set cluster 0
 foreach point $chosen {
@@ -415,6 +551,89 @@ foreach clock [dict keys $clock_nets] {
 # The spares stand where they were put and the whole placement is legalized once.
 detailed_placement
 check_placement
+
+# DISTANCES
+# From every logic cell to the nearest group of spares, taken at its tie cell
+set groups {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_tie [$inst getName]]} {
+    lappend groups [centre_um $inst]
+  }
+}
+
+# Each cell takes the region of the first prefix of SPARE_REGIONS that its name starts with.
+# Synthesis names most gates by number only, so such a cell takes the region of the nearest
+# named cell along its nets. Nets of more than 16 pins are not followed, to keep clocks, resets
+# and enables from carrying a region across the level.
+set regions {}
+set region_of [dict create]
+set queue {}
+if {[info exists ::env(SPARE_REGIONS)]} {
+  set regions [dict keys $::env(SPARE_REGIONS)]
+  foreach inst $logic_cells {
+    set name [string map {\\ {}} [$inst getName]]
+    dict for {region prefixes} $::env(SPARE_REGIONS) {
+      foreach prefix $prefixes {
+        if {[string equal -length [string length $prefix] $prefix $name]} {
+          dict set region_of $inst $region
+          lappend queue $inst
+          break
+        }
+      }
+      if {[dict exists $region_of $inst]} {
+        break
+      }
+    }
+  }
+}
+foreach region $regions {
+  if {$region ni [dict values $region_of]} {
+    error "no logic cell in region $region, [dict get $::env(SPARE_REGIONS) $region]"
+  }
+}
+set is_logic [dict create]
+foreach inst $logic_cells {
+  dict set is_logic $inst 1
+}
+for {set head 0} {$head < [llength $queue]} {incr head} {
+  set inst [lindex $queue $head]
+  set region [dict get $region_of $inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[dict exists $is_logic $neighbour] && ![dict exists $region_of $neighbour]} {
+        dict set region_of $neighbour $region
+        lappend queue $neighbour
+      }
+    }
+  }
+}
+
+set gaps [dict create]
+foreach inst $logic_cells {
+  set gap [lindex [nearest_index [centre_um $inst] $groups] 1]
+  dict lappend gaps all $gap
+  if {[llength $regions] > 0} {
+    if {[dict exists $region_of $inst]} {
+      dict lappend gaps [dict get $region_of $inst] $gap
+    } else {
+      dict lappend gaps other $gap
+    }
+  }
+}
+foreach region [concat all $regions other] {
+  if {[llength $groups] == 0 || ![dict exists $gaps $region]} {
+    continue
+  }
+  set values [dict get $gaps $region]
+  puts [format "SPARES distance to the nearest of %d groups, %s: %d logic cells, largest %.1f um, mean %.1f um" \
+    [llength $groups] $region [llength $values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
 
 # REPORT
 set area 0.0

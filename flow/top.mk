@@ -34,6 +34,12 @@ TOP_PLACE_HOOK ?=
 TOP_SPARE_SHARE := 0.01
 TOP_SPARE_KEEP_OUT := merge_plane fakeram7_256x256
 TOP_SPARE_CLEARANCE := 3.0
+# Cluster points chosen from the free area to cover the logic, and the logic's regions by
+# instance name, for the distances that the stage reports
+TOP_SPARE_POINTS := logic
+TOP_SPARE_REGIONS := ingress u_ingress_ lane_0 g_overlap[0]. lane_1 g_overlap[1]. \
+  lane_2 g_overlap[2]. lane_3 g_overlap[3]. overlap_control u_overlap_control. \
+  egress {u_egress_ g_egress_lane u_isp_reset.}
 
 # CLOCK TREE AND REPAIR SETTINGS
 TOP_CLOCK_LAYERS := M4-M7
@@ -121,7 +127,8 @@ $(TOP_DIR)/5_place.def $(TOP_DIR)/5_place.v $(TOP_DIR)/5_place.png: $(TOP_DIR)/5
 # the partitions, the line buffers and the channels among them.
 top_spare_env = SPARE_POOLS= SPARE_SPREAD_SHARE=$(TOP_SPARE_SHARE) \
   SPARE_CHANNEL_PAIRS= SPARE_KEEP_OUT_GROUPS="$(TOP_SPARE_KEEP_OUT)" \
-  SPARE_MACRO_CLEARANCE=$(TOP_SPARE_CLEARANCE) SPARE_CLOCKS="clk_core clk_isp"
+  SPARE_MACRO_CLEARANCE=$(TOP_SPARE_CLEARANCE) SPARE_CLOCKS="clk_core clk_isp" \
+  SPARE_SPREAD_POINTS=$(TOP_SPARE_POINTS) SPARE_REGIONS="$(TOP_SPARE_REGIONS)"
 $(call stamp,top-spares): flow/spares.tcl $(TOP_DIR)/5_place.odb
 $(call stamp,top-spares): STAGE_SETTINGS = $(top_settings) $(top_spare_env)
 $(TOP_DIR)/5_spares.odb: $(call stamp,top-spares)
