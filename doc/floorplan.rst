@@ -400,26 +400,180 @@ Partition
 Top
 ~~~
 
-The top has no pool. Its spread is 15 clusters on a 23.7 um grid, about 1% of the 20,891
-cells placed before the spares (0.8% of the 26,416 cells of the routed top), and none stands
-over the partition array or the line buffer block, which keeps them out of the channels that carry the feeds to the east column and out
-of the overlap-add channel under the notch. One more cluster stands beside the ``clk_isp``
-flops of the egress FIFO (at 247.2, 17.8 um), so that the ISP side has a spare flop too. In
-all: 208 gates, 16 flops (15 on ``clk_core``, one on ``clk_isp``) and 16 tie cells,
-26.1 um\ :sup:`2`. The top's reject revision changes nothing in the top.
+The top has no pool. Its spread is 15 clusters, about 1% of the 20,891 cells placed before
+the spares (0.8% of the routed top's cells), and none stands over the partition array or the
+line buffer block. That keeps them out of the channels that carry the feeds to the east column
+and out of the overlap-add channel under the notch. The free area left to them is three narrow
+strips: the 12 um ingress strip on the west edge, the gap between the array and the line
+buffers, and the egress strip below the line buffers.
+
+A grid suits that area poorly. In release 1.2 the top used a grid like the partition's, with a
+23.7 um pitch, and every one of its points in the ingress strip fell within the 3 um clearance
+from the partitions and was dropped. The ingress logic was then 211.6 um from a cluster on
+average. The top's points are now taken from the free area itself (``TOP_SPARE_POINTS`` is
+``logic`` in ``flow/top.mk``, while the partition keeps ``grid``, the default):
+
+- The candidates are the points every 1 um along every fourth row at which a cluster fits on
+  the rows 3 um clear of every keep-out. Release 1.2's placement has 4,425 of them.
+- The first cluster goes to the candidate nearest the logic cell that is farthest from the
+  median of all logic cells. Each next cluster goes to the candidate nearest the cell that is
+  farthest from every cluster so far.
+- Each cluster then moves to the candidate nearest the median of the cells that it is the
+  nearest cluster to, until no cluster moves. This trades a little of the largest distance
+  for a lower mean, as the figures below show.
+
+One more cluster stands beside the ``clk_isp`` flops of the egress FIFO (at 247.2, 17.8 um),
+so that the ISP side has a spare flop too. In all: 208 gates, 16 flops (15 on ``clk_core``,
+one on ``clk_isp``) and 16 tie cells, 26.1 um\ :sup:`2`, as in release 1.2. Five clusters
+stand in the ingress strip, six in the gap and five along the egress strip. The top's reject
+revision changes nothing in the top.
+
+Distance to the spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage prints the distance, in x plus y, from each logic cell to the tie cell of the
+nearest group of spares. Logic cells are the level's own standard cells placed before the
+spares, without taps, partitions or SRAMs. At the top each cell is put in a region by the
+prefix of its instance name (``TOP_SPARE_REGIONS``). Synthesis names most gates by number
+only, so such a gate takes the region of the nearest named cell along its nets. Nets of more
+than 16 pins are not followed, because clock, reset and enable nets would carry a region
+across the level. Cells that no named cell reaches are counted as not reached, and the stage
+fails if a region gets no cell.
+
+Both spreads were run by the spare stage on release 1.2's placed top (its ``5_place.odb``),
+once with ``TOP_SPARE_POINTS=grid``, which gives release 1.2's spares cell for cell, and once
+with ``logic``. Distances are in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (names)
+     - Logic cells
+     - Grid, largest
+     - Grid, mean
+     - Free area, largest
+     - Free area, mean
+   * - ingress (``u_ingress_*``)
+     - 1,218
+     - 236.0
+     - 211.6
+     - 124.0
+     - 17.2
+   * - lane 0 (``g_overlap[0]``)
+     - 4,345
+     - 119.2
+     - 23.3
+     - 133.7
+     - 22.0
+   * - lane 1
+     - 4,367
+     - 218.6
+     - 29.2
+     - 122.2
+     - 26.0
+   * - lane 2
+     - 4,053
+     - 85.5
+     - 40.0
+     - 74.9
+     - 32.8
+   * - lane 3
+     - 3,931
+     - 97.0
+     - 65.1
+     - 84.6
+     - 59.9
+   * - overlap control (``u_overlap_control``)
+     - 392
+     - 121.1
+     - 35.7
+     - 129.8
+     - 33.0
+   * - egress (``u_egress_*``, ``g_egress_lane``, ``u_isp_reset``)
+     - 2,261
+     - 234.5
+     - 12.4
+     - 129.7
+     - 17.0
+   * - not reached
+     - 324
+     - 233.0
+     - 67.9
+     - 115.8
+     - 36.2
+   * - all
+     - 20,891
+     - 236.0
+     - 46.4
+     - 133.7
+     - 31.7
+
+The farthest-first points alone gave 120.3 um largest and 40.0 um mean, and the medians took
+that to 132.5 and 31.7 um (before legalization).
+
+- The largest distances now come from cells in the vertical channel between the partitions,
+  where no cluster may stand: lane 0's ``sample`` registers and their buffers (x 116 to
+  122 um, y 41 to 53 um), and buffers at the channel's two ends. Whatever the points, these
+  cells are more than 100 um from the free area.
+- Lane 3 keeps the highest mean, because its logic lies in the north half of the overlap-add
+  channel (its named cells average x 281, y 155 um), which the spares keep out of. Its nearest
+  clusters stand in the gap west of the line buffers and along the egress strip.
+- The egress logic's mean rises from 12.4 to 17.0 um, because five clusters now stand along
+  the egress strip instead of six, and none east of x 288 um.
+- In the partition, with its pools and grid, the stage gives 33.0 um largest and 10.0 um mean
+  over its 30,021 cells.
+
+The top was taken from these spares through the rest of the layout flow at 0.892 ns. Setup
+and hold are the flow's own figures at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, stage figures
+     - Grid (release 1.2)
+     - Free area
+   * - global route, setup WNS
+     - +24.7 ps
+     - +45.9 ps
+   * - global route, hold WNS
+     - +10.2 ps
+     - +11.3 ps
+   * - hold buffers added at the clock tree and global route
+     - 598
+     - 1,906
+   * - cells after global route
+     - 26,392
+     - 27,722
+   * - gcell edges over global routing's share, short of tracks
+     - 3, 0
+     - 8, 0
+   * - detailed route violations
+     - 0
+     - 0
+   * - final stage, setup and hold WNS
+     - +46.5 ps, +10.5 ps
+     - +50.2 ps, +11.2 ps
+
+Legalization moved cells 1.1 um at most. The spare flops stand elsewhere, so the clock tree
+came out different (521 buffers on ``clk_core`` against 688), and the repairs then added
+about 1,300 more hold buffers. The farthest-first points alone, taken through the same stages,
+gave a third tree (576 buffers), 1,093 hold buffers, 27,141 cells and +22.0 ps setup and
++8.1 ps hold at global route. The hold buffer count therefore moves with the tree that each
+spread gives. Its cause was not traced further. The top's power and sign-off were not run on
+these layouts.
 
 Maps
 ~~~~
 
 ``make spare-maps`` draws where the spares stand from each level's final DEF
-(``flow/spare_map.py``): spare gates in yellow, spare flops in red, macros in blue, each spare
-enlarged to a 1 um square. The partition's map shows the accumulator pool as two columns of
-groups over the contribution registers, the sequencer pool to their west and the 21 clusters.
-The top's map shows that its clusters stand only in the gap between the partition array and
-the line buffers and along the egress logic below the line buffers. The grid's points in the
-12 um ingress strip on the west edge all fell within the 3 um clearance from the partitions,
-so the ingress logic has no cluster near it. Drawing the points from the free area, rather than
-from a fixed grid, would mend that; it was not done in this release.
+(``flow/spare_map.py``): the level's own logic cells in grey, spare gates in yellow, spare
+flops in red and macros in blue, each standard cell enlarged to a 1 um square. Each group of
+spares is ringed by an 8 um frame centred on its tie cell. The partition's map shows the
+accumulator pool as two columns of groups over the contribution registers, the sequencer pool
+to their west and the 21 clusters. The top's map shows its clusters over the logic of the
+ingress strip, the gap and the egress strip. The map of the top below was drawn from the
+routed top of the run above. The partition's map below is release 1.2's, drawn before the maps
+showed the logic.
 
 .. image:: merge_plane_spares.png
    :width: 300
@@ -427,13 +581,14 @@ from a fixed grid, would mend that; it was not done in this release.
 
 .. image:: merge_engine_spares.png
    :width: 400
-   :alt: Spare cells of the top level
+   :alt: Spare cells of the top level, with the top's logic
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The stage puts the spares at their points and legalizes the whole placement once
-  (cells moved 3.1 um at most in the partition and 0.9 um at the top, run ``plane_13``).
+  (cells moved 3.1 um at most in the partition, run ``plane_13``, and 1.1 um at the top with
+  the points of the free area).
 - Spare gates, tie cells and tie nets are marked dont_touch, so no repair sizes, buffers or
   removes them.
 - Spare flops are left free, because the tree builder stops on a dont_touch sink. Each
