@@ -32,24 +32,44 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# TIE CELLS
+# The spares' tie cells hold their free inputs. The base has only TIELO ties, but a TIEHI
+# among the spares would serve the substitutes that tie an input high.
+set ties {}
+set high_ties {}
+set tie_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {[string match TIELO* $master_name]} {
+    set net [[$inst findITerm L] getNet]
+    lappend ties [list $net {*}[centre $inst]]
+  } elseif {[string match TIEHI* $master_name]} {
+    set net [[$inst findITerm H] getNet]
+    lappend high_ties [list $net {*}[centre $inst]]
+  } else {
+    continue
+  }
+  if {$net ne "NULL"} {
+    dict set tie_nets [$net getName] 1
+  }
+}
+
 # FREE SPARES
 # A spare is free while every signal input is on a tie net and, for a gate, its output is
 # open. Tie cells themselves are not spares.
 proc on_tie {iterm} {
   set net [$iterm getNet]
-  return [expr {$net ne "NULL" && [string match spare_*_lo [$net getName]]}]
+  return [expr {$net ne "NULL" && [dict exists $::tie_nets [$net getName]]}]
 }
 
 set free [dict create]
-set ties {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match spare_* $name]} {
-    continue
-  }
   set master_name [[$inst getMaster] getName]
-  if {[string match TIELO* $master_name]} {
-    lappend ties [list [[$inst findITerm L] getNet] {*}[centre $inst]]
+  if {![string match spare_* $name] || [string match TIE* $master_name]} {
     continue
   }
   set is_free 1
@@ -81,13 +101,16 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-foreach tie $ties {
+foreach tie [concat $ties $high_ties] {
   [lindex $tie 0] setDoNotTouch 0
 }
 
-proc nearest_tie {x y} {
+proc nearest_tie {x y {ties {}}} {
+  if {$ties eq {}} {
+    set ties $::ties
+  }
   set best {}
-  foreach tie $::ties {
+  foreach tie $ties {
     lassign $tie net tx ty
     set distance [expr {abs($tx - $x) + abs($ty - $y)}]
     if {$best eq {} || $distance < [lindex $best 1]} {
@@ -188,33 +211,55 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 
-# SPARES FOR THE NEW CELLS
-# Each new cell takes the nearest free spare of its cell within ECO_SPARE_BOUND um of its
-# ideal place. A new flop takes a free spare flop, which keeps its clock, scan enable and
-# place in the chain. The cells whose ideal places are furthest from the middle of the change
-# choose first, since they have the fewest spares near them.
-set bound [expr {$::env(ECO_SPARE_BOUND) * $dbu}]
-set order [lsort -real -decreasing -index 1 [lmap cell $patch_cells {
-  lassign [dict get $place [lindex $cell 0]] x y
-  list $cell [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
-}]]
-set spare_for [dict create]
-set used [dict create]
-set distances {}
-foreach entry $order {
-  lassign [lindex $entry 0] name master_name
-  if {[string match TIE* $master_name]} {
-    error "the patch ties $name to a constant, which this stage does not map onto spares"
-  } elseif {[string match SDFH* $master_name]} {
-    set master_name SDFHx1_ASAP7_75t_R
+# SUBSTITUTES
+# Spares of another kind that can stand in for a cell, with inputs joined or tied, from
+# ECO_SUBSTITUTES (flow/eco/substitutes.txt). None are read when it is empty.
+set substitutes [dict create]
+if {[info exists ::env(ECO_SUBSTITUTES)] && $::env(ECO_SUBSTITUTES) ne ""} {
+  set handle [open $::env(ECO_SUBSTITUTES)]
+  foreach line [split [read $handle] "\n"] {
+    set words [string trim [lindex [split $line #] 0]]
+    if {$words eq ""} {
+      continue
+    }
+    set pins [dict create]
+    foreach word [lrange $words 2 end] {
+      if {![regexp {^(\w+)=(\w+)$} $word -> spare_pin source]} {
+        error "unparsed substitute: $line"
+      }
+      dict set pins $spare_pin $source
+    }
+    dict lappend substitutes [lindex $words 0] [list [lindex $words 1] $pins]
   }
-  if {![dict exists $free $master_name] || [llength [dict get $free $master_name]] == 0} {
-    error "no free spare $master_name is left for $name"
+  close $handle
+}
+
+# At most so many spares of a kind may be used (ECO_SPARE_CAPS, kind and count), which only
+# the substitution case sets.
+set caps [dict create]
+if {[info exists ::env(ECO_SPARE_CAPS)]} {
+  foreach {kind count} $::env(ECO_SPARE_CAPS) {
+    dict set caps $kind $count
   }
-  lassign [dict get $place $name] x y
+}
+
+proc kind_of {master_name} {
+  regexp {^(.*?)(_ASAP7_75t_\w+)?$} $master_name -> kind
+  return $kind
+}
+
+proc nearest_free {master_name x y} {
+  if {![dict exists $::free $master_name]} {
+    return {}
+  }
+  set kind [kind_of $master_name]
+  set count [expr {[dict exists $::used $master_name] ? [dict get $::used $master_name] : 0}]
+  if {[dict exists $::caps $kind] && $count >= [dict get $::caps $kind]} {
+    return {}
+  }
   set best {}
   set index 0
-  foreach spare [dict get $free $master_name] {
+  foreach spare [dict get $::free $master_name] {
     lassign [centre $spare] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$best eq {} || $distance < [lindex $best 1]} {
@@ -222,18 +267,78 @@ foreach entry $order {
     }
     incr index
   }
-  lassign $best index distance
-  if {$distance > $bound} {
-    error [format "the nearest free %s for %s is %.1f um away, over the bound of %s um" \
-      $master_name $name [expr {$distance / $dbu}] $::env(ECO_SPARE_BOUND)]
+  return $best
+}
+
+# SPARES FOR THE NEW CELLS
+# Each new cell takes the nearest free spare of its cell within ECO_SPARE_BOUND um of its
+# ideal place, and where there is none, the nearest substitute within the bound. A new flop
+# takes a free spare flop, which keeps its clock, scan enable and place in the chain. The
+# cells whose ideal places are furthest from the middle of the change choose first, since
+# they have the fewest spares near them.
+set bound [expr {$::env(ECO_SPARE_BOUND) * $dbu}]
+set order [lsort -real -decreasing -index 1 [lmap cell $patch_cells {
+  lassign [dict get $place [lindex $cell 0]] x y
+  list $cell [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
+}]]
+set spare_for [dict create]
+set pins_of [dict create]
+set master_of [dict create]
+set used [dict create]
+set distances {}
+set substituted 0
+foreach entry $order {
+  lassign [lindex $entry 0] name master_name
+  if {[string match TIE* $master_name]} {
+    error "the patch ties $name to a constant, which this stage does not map onto spares"
+  } elseif {[string match SDFH* $master_name]} {
+    set master_name SDFHx1_ASAP7_75t_R
   }
-  set spare [lindex [dict get $free $master_name] $index]
-  dict set free $master_name [lreplace [dict get $free $master_name] $index $index]
+  dict set master_of $name $master_name
+  lassign [dict get $place $name] x y
+
+  set choice {}
+  set own [nearest_free $master_name $x $y]
+  if {$own ne {} && [lindex $own 1] <= $bound} {
+    set choice [list $master_name {*}$own {}]
+  } elseif {[dict exists $substitutes [kind_of $master_name]]} {
+    set suffix [string range $master_name [string length [kind_of $master_name]] end]
+    foreach substitute [dict get $substitutes [kind_of $master_name]] {
+      lassign $substitute spare_kind pins
+      if {"1" in [dict values $pins] && $high_ties eq {}} {
+        continue
+      }
+      set found [nearest_free $spare_kind$suffix $x $y]
+      if {$found ne {} && [lindex $found 1] <= $bound && ($choice eq {} || [lindex $found 1] < [lindex $choice 2])} {
+        set choice [list $spare_kind$suffix {*}$found $pins]
+      }
+    }
+  }
+  if {$choice eq {}} {
+    set reason [expr {[dict size $substitutes] > 0 ? ", and no substitute is free within it" : ""}]
+    if {$own eq {}} {
+      error "no free spare $master_name is left for $name$reason"
+    }
+    error [format "the nearest free %s for %s is %.1f um away, over the bound of %s um%s" \
+      $master_name $name [expr {[lindex $own 1] / $dbu}] $::env(ECO_SPARE_BOUND) $reason]
+  }
+
+  lassign $choice spare_master index distance pins
+  set spare [lindex [dict get $free $spare_master] $index]
+  dict set free $spare_master [lreplace [dict get $free $spare_master] $index $index]
   dict set spare_for $name $spare
-  dict incr used $master_name
+  dict set pins_of $name $pins
+  dict incr used $spare_master
   lappend distances [expr {$distance / $dbu}]
-  puts [format "ECO %s as %s (%s), %.1f um from its ideal place" $name [plain [$spare getName]] \
-    $master_name [expr {$distance / $dbu}]]
+  if {$pins eq {}} {
+    puts [format "ECO %s as %s (%s), %.1f um from its ideal place" $name [plain [$spare getName]] \
+      $spare_master [expr {$distance / $dbu}]]
+  } else {
+    incr substituted
+    puts [format "ECO substitute %s %s as %s %s (%s), %.1f um from its ideal place" $name $master_name \
+      [plain [$spare getName]] $spare_master [join [lmap {pin source} $pins {string cat $pin = $source}]] \
+      [expr {$distance / $dbu}]]
+  }
 }
 
 # CONNECTIONS OF THE USED SPARES
@@ -258,21 +363,53 @@ foreach cell $patch_cells {
 foreach connection $patch_connections {
   lassign $connection inst_name pin net_name
   set spare [dict get $spare_for $inst_name]
-  set iterm [$spare findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "[$spare getName] has no pin $pin for $inst_name"
-  }
   set master_name [[$spare getMaster] getName]
   if {[string match SDFH* $master_name] && $pin eq "QN"} {
     continue
   }
-  set old [$iterm getNet]
-  if {$old ne "NULL"} {
-    dict set touched [plain [$old getName]] 1
-    $iterm disconnect
+
+  # A substitute's inputs take the pins that its line names, the output keeps its name.
+  set spare_pins [list $pin]
+  set pins [dict get $pins_of $inst_name]
+  set mterm [[$db findMaster [dict get $master_of $inst_name]] findMTerm $pin]
+  if {$pins ne {} && $mterm ne "NULL" && [$mterm getIoType] eq "INPUT"} {
+    set spare_pins [dict keys [dict filter $pins value $pin]]
   }
-  $iterm connect [dict get $nets $net_name]
-  dict set touched $net_name 1
+  if {$spare_pins eq {}} {
+    error "no input of [$spare getName] stands for $pin of $inst_name"
+  }
+
+  foreach spare_pin $spare_pins {
+    set iterm [$spare findITerm $spare_pin]
+    if {$iterm eq "NULL"} {
+      error "[$spare getName] has no pin $spare_pin for $inst_name"
+    }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      dict set touched [plain [$old getName]] 1
+      $iterm disconnect
+    }
+    $iterm connect [dict get $nets $net_name]
+    dict set touched $net_name 1
+  }
+}
+
+# Inputs that a substitute ties low stay on their cluster's tie net. Those tied high go to
+# the nearest high tie.
+dict for {inst_name pins} $pins_of {
+  set spare [dict get $spare_for $inst_name]
+  dict for {spare_pin source} $pins {
+    set iterm [$spare findITerm $spare_pin]
+    if {$source eq "0" && [lsearch -exact -index 0 $ties [$iterm getNet]] < 0} {
+      error "[$spare getName]/$spare_pin is not on a low tie net"
+    } elseif {$source eq "1"} {
+      set tie_net [nearest_tie {*}[centre $spare] $high_ties]
+      dict set touched [plain [[$iterm getNet] getName]] 1
+      $iterm disconnect
+      $iterm connect $tie_net
+      dict set touched [plain [$tie_net getName]] 1
+    }
+  }
 }
 
 # DELAY BUFFERS KEPT
@@ -388,6 +525,7 @@ dict for {master_name count} $used {
 set total [llength $distances]
 puts [format "ECO %d spares used, %.1f um from their ideal places on average and %.1f um at most; %d replaced cells tied off" \
   $total [expr {[tcl::mathop::+ 0 {*}$distances] / max(1, $total)}] [tcl::mathfunc::max 0 {*}$distances] $replaced]
+puts "ECO $substituted of them substitutes for another kind"
 
 # The used spares and their distances, for the ECO notes
 set used_file [open $::env(OUTPUT_USED) w]
