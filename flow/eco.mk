@@ -20,6 +20,12 @@ ECO_PREFIX := reject
 # Farthest that a spare may stand from a new cell's ideal place, um. About 12 ps of wire at SS
 # on M2 and M3, against 92 ps of slack on the write-back into the sum banks at placement.
 ECO_SPARE_BOUND := 40
+# Spares that may stand in for a kind with none left within the bound, each line proved
+# against Liberty by tests/eco/test_substitutes.py. Empty for none.
+ECO_SUBSTITUTES ?= flow/eco/substitutes.txt
+# Most spares of a kind that the change may use, as kind and count. Only the substitution case
+# sets it.
+ECO_SPARE_CAPS ?=
 
 eco_env = $(plane_corner_env) PATCH=$(REJECT_DIR)/patch.tcl ECO_SPARE_BOUND=$(ECO_SPARE_BOUND) \
   LAYER_ADJUSTMENTS="$(PLANE_LAYER_ADJUSTMENTS)"
@@ -41,11 +47,12 @@ $(REJECT_DIR)/patch.tcl: $(call stamp,eco-netlist)
 # SPARES
 # The new cells take spares of the base. No cell is added, removed, moved or resized, so the
 # scan chains are the base's.
-$(call stamp,eco-patch): flow/eco/spare_patch.tcl $(REJECT_DIR)/patch.tcl $(PLANE_DIR)/final.odb
-$(call stamp,eco-patch): STAGE_SETTINGS = $(eco_settings)
+$(call stamp,eco-patch): flow/eco/spare_patch.tcl $(ECO_SUBSTITUTES) $(REJECT_DIR)/patch.tcl $(PLANE_DIR)/final.odb
+$(call stamp,eco-patch): STAGE_SETTINGS = $(eco_settings) $(ECO_SUBSTITUTES) $(ECO_SPARE_CAPS)
 $(REJECT_DIR)/1_patch.odb: $(call stamp,eco-patch)
 	@echo "eco: the change on spare cells"
-	@$(eco_env) INPUT_DB=$(PLANE_DIR)/final.odb OUTPUT_DB=$@ \
+	@$(eco_env) ECO_SUBSTITUTES=$(ECO_SUBSTITUTES) ECO_SPARE_CAPS="$(ECO_SPARE_CAPS)" \
+	  INPUT_DB=$(PLANE_DIR)/final.odb OUTPUT_DB=$@ \
 	  OUTPUT_TOUCHED=$(REJECT_DIR)/1_touched.txt OUTPUT_USED=$(REJECT_DIR)/spares_used.txt \
 	  OUTPUT_VERILOG=$(REJECT_DIR)/1_patch.v OUTPUT_DEF=$(REJECT_DIR)/1_patch.def FILL_CELLS="$(PLANE_FILL_CELLS)" \
 	  $(call run_layout,flow/eco/spare_patch.tcl,$(REJECT_DIR)/1_patch.log)
@@ -178,5 +185,7 @@ reject-plane-final: $(REJECT_DIR)/final.def $(REJECT_DIR)/final.gds $(REJECT_DIR
   $(REJECT_DIR)/layers.txt
 reject-top-final: $(REJECT_TOP_DIR)/final.gds $(REJECT_TOP_DIR)/route_start.def
 reject-final: reject-plane-final reject-top-final
+
+include flow/eco/substitution.mk
 
 endif
