@@ -66,23 +66,18 @@ $(REJECT_DIR)/scan_chains.txt: $(PLANE_DIR)/scan_chains.txt
 	cp $< $@
 
 # ROUTING
-# The touched nets lose their wires and are routed again on the base's routing.
-$(call stamp,eco-grt): flow/eco/global_route.tcl flow/plane/load_corners.tcl flow/plane/report_stage.tcl \
+# The touched nets lose their wires and are routed again on the base's routing, with every
+# other routed net held as it is, the clock nets among them.
+$(call stamp,eco-route): flow/eco/held_route.tcl flow/plane/load_corners.tcl \
   $(REJECT_DIR)/1_patch.odb $(REJECT_DIR)/1_touched.txt
-$(call stamp,eco-grt): STAGE_SETTINGS = $(eco_settings)
-$(REJECT_DIR)/2_grt.odb: $(call stamp,eco-grt)
-	@mkdir -p $(REJECT_DIR)/reports
-	@echo "eco: global route of the touched nets"
-	@$(eco_env) INPUT_DB=$(REJECT_DIR)/1_patch.odb OUTPUT_DB=$@ REPORT_DIR=$(REJECT_DIR)/reports \
-	  INPUT_TOUCHED=$(REJECT_DIR)/1_touched.txt \
-	  $(call run_layout,flow/eco/global_route.tcl,$(REJECT_DIR)/2_grt.log)
-
-$(call stamp,eco-route): flow/plane/route.tcl flow/plane/load_corners.tcl $(REJECT_DIR)/2_grt.odb
 $(call stamp,eco-route): STAGE_SETTINGS = $(eco_settings)
 $(REJECT_DIR)/3_route.odb: $(call stamp,eco-route)
-	@echo "eco: detailed route"
-	@$(eco_env) INPUT_DB=$(REJECT_DIR)/2_grt.odb OUTPUT_DB=$@ REPORT_DIR=$(REJECT_DIR)/reports \
-	  $(call run_layout,flow/plane/route.tcl,$(REJECT_DIR)/3_route.log)
+	@mkdir -p $(REJECT_DIR)/reports
+	@echo "eco: route of the touched nets, the others held"
+	@$(eco_env) INPUT_DB=$(REJECT_DIR)/1_patch.odb OUTPUT_DB=$@ REPORT_DIR=$(REJECT_DIR)/reports \
+	  INPUT_TOUCHED=$(REJECT_DIR)/1_touched.txt \
+	  $(call run_layout,flow/eco/held_route.tcl,$(REJECT_DIR)/3_route.log)
+	@grep '^ECO' $(REJECT_DIR)/3_route.log
 
 # FINAL DATABASE
 # The base's own final stage: fill, database, DEF, netlist and extraction
@@ -126,6 +121,14 @@ $(REJECT_DIR)/layers.txt: $(PLANE_DIR)/final.gds $(REJECT_DIR)/final.gds flow/ec
 	@python3 flow/eco/layer_diff.py $(PLANE_DIR)/final.gds $(REJECT_DIR)/final.gds \
 	  --names $(ASAP7)/KLayout/asap7.lyp > $@.tmp && mv $@.tmp $@
 	@grep differs $@
+
+# Nets whose pins did not change must keep the base's wires, clock nets included.
+$(REJECT_DIR)/moved_nets.txt: $(PLANE_DIR)/final.def $(REJECT_DIR)/final.def flow/eco/moved_nets.py
+	@echo "eco: wires moved against the base"
+	@python3 flow/eco/moved_nets.py $(PLANE_DIR)/final.def $(REJECT_DIR)/final.def > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@grep '^NETS' $@
 
 $(REJECT_DIR)/final.png: $(REJECT_DIR)/final.def flow/picture.tcl
 	@$(plane_env) INPUT_DEF=$< OUTPUT_IMAGE=$@ IMAGE_RESOLUTION=0.08 \
@@ -182,7 +185,7 @@ reject-patch: $(REJECT_DIR)/1_patch.odb
 reject-route: $(REJECT_DIR)/3_route.odb
 reject-plane-final: $(REJECT_DIR)/final.def $(REJECT_DIR)/final.gds $(REJECT_DIR)/final.png $(REJECT_VIEWS) \
   $(REJECT_DIR)/final.spef $(REJECT_DIR)/scan_chains.txt $(REJECT_DIR)/change_paths.log \
-  $(REJECT_DIR)/layers.txt
+  $(REJECT_DIR)/layers.txt $(REJECT_DIR)/moved_nets.txt
 reject-top-final: $(REJECT_TOP_DIR)/final.gds $(REJECT_TOP_DIR)/route_start.def
 reject-final: reject-plane-final reject-top-final
 

@@ -1,0 +1,13 @@
+VERSION 5.8 ;
+DESIGN case ;
+UNITS DISTANCE MICRONS 1000 ;
+NETS 3 ;
+    - held ( u1 Y ) ( u2 A )
+      + ROUTED M2 ( 100 200 ) ( 900 * ) ;
+    - clk ( PIN clk ) ( u1 CLK ) ( u2 CLK ) + USE CLOCK
+      + ROUTED M3 ( 50 0 ) ( * 800 )
+      NEW M2 ( 50 800 ) ( 450 * ) ;
+    - changed ( u2 Y ) ( u4 A )
+      + ROUTED M2 ( 300 400 ) ( 800 * ) ;
+END NETS
+END DESIGN
