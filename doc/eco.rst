@@ -36,8 +36,9 @@ Netlist
   are on a tie net and, for a gate, its output is open. The cells furthest from the middle of
   the change choose first. No spare may stand more than 40 um from its cell's ideal place
   (``ECO_SPARE_BOUND``), a bound set from the change's own paths, which had 308.7 ps of setup
-  at 0.892 ns in release 1.1. A cell with no free spare of its kind within the bound stops the
-  stage. Once the base's masks are out, such a stop means an all-layer revision.
+  at 0.892 ns in release 1.1. Where its own kind has none within the bound, an equivalent
+  spare of another kind stands in (Substitutes, below). A cell that neither finds stops the
+  stage, and once the base's masks are out such a stop means an all-layer revision.
 - A used gate's inputs leave the tie net for the patch's nets, and its output takes the new
   net. A used spare flop keeps its clock, scan enable and place in the chain, since the
   reject flags are clocked by the free-running clock. Its QN net already feeds the next flop
@@ -58,16 +59,117 @@ without an answer, exit 2), so it reads a copy of the routed netlist in which th
 spare flops carry their registers' names (``flow/eco/name_spares.py``), and then proves the
 revision equal to its RTL.
 
+Substitutes
+~~~~~~~~~~~
+
+``flow/eco/substitutes.txt`` lists, for each kind of the menu, the spares of other kinds that
+compute the same function once their other inputs are joined or tied, for example:
+
+- an inverter from a ``NOR2x1`` with B tied low, or from a ``NAND2x1`` with both inputs joined
+- a buffer from an ``AND2x2`` with both inputs joined, or from an ``OR2x2`` with B tied low
+- an ``AND2x2`` from an ``AO22x1`` with B1 and B2 tied low
+- a ``NOR2x1`` from an ``AOI21x1`` with A1 and A2 joined
+- an ``AO21x1`` from an ``AO22x1`` with B1 and B2 joined
+
+The stage tries the cell's own kind first and takes a substitute only when that kind has no
+free spare within the bound, choosing the nearest substitute within the bound. Each one is
+logged as an ``ECO substitute`` line with the spare's pins. An input tied low stays on its
+cluster's TIELO net, so that net is not routed again. The spares have no TIEHI cell, so the
+lines that tie an input high are passed by. They would take the nearest TIEHI if the spare
+plan added one.
+
+``tests/eco/test_substitutes.py`` (in CI) proves every line by its truth table from the slow
+RVT Liberty, and names each of the eight wrong lines of
+``tests/cases/eco_spares/wrong_substitutes.txt``. The sign-off command's equivalence check
+proves the patched netlist as a whole.
+
+``make eco-substitution`` runs the spare stage twice on the base with the spares of three kinds
+capped below what the reject change needs (``ECO_SPARE_CAPS`` from
+``tests/cases/eco_spares/caps.txt``: 4 ``AND2x2``, 0 ``INVx1`` and 84 ``NOR2x1``, against 9, 4
+and 86). The first run has no substitutes and must stop. The second must map the change, and
+its patched DEF must pass the sign-off command's ``equiv`` check. On release 1.2's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Own kinds only
+     - stops: ``no free spare AND2x2_ASAP7_75t_R is left for reject_24``
+   * - With substitutes
+     - 109 spares, of which 13 substitutes: 5 ``AND2x2`` on 3 ``AO22x1`` and 2 ``OA21x2``,
+       4 ``INVx1`` on 2 ``NOR2x1`` and 2 ``AOI21x1``, 4 ``NOR2x1`` on 2 ``AOI21x1`` and 2
+       ``AOI22x1``; 9.3 um from their ideal places on average and 38.1 um at most (8.8 and
+       21.1 um without caps)
+   * - ``equiv`` on the patched DEF
+     - PASS, 6 of 6 items
+
+The same check failed when the table held a wrong line (an ``AND2x2`` on an ``AO22x1`` with A2
+tied low), with the next states of the 84 contribution registers differing from synthesis.
+Without caps the stage maps the change exactly as before and writes the same DEF. The case
+stops before routing, so the substitutes' wires and timing were not checked.
+
 Routing
 ~~~~~~~
 
 The wires of every net whose pins changed are removed and those nets are routed again,
-globally and in detail, on the base's routed database (``flow/eco/global_route.tcl``, then the
-base's ``flow/plane/route.tcl``). Fill and every other cell stay, and the base's final stage
-writes the DEF, the netlist and the extraction. The router may also move the wires of
-neighbouring nets and of clock nets. The run record counts those, and they would be held as
-special wires, with the changed nets routed apart and spliced into the DEF, if the frozen
-check or timing needed it. In ``plane_14`` neither did.
+globally and in detail, on the base's routed database (``flow/eco/held_route.tcl``). Every
+other routed net is held. For the route it becomes special, with a copy of its shapes as
+special wires, and its own wire is detached, so that the router keeps those shapes where they
+are. Afterwards the copies are deleted and each held net takes its own wire back. Without
+this the router moves the wires of neighbours and clock nets, and neither a FIXED wire nor
+dont_touch stops it. Fill and every other cell stay, and the base's final stage writes the
+DEF, the netlist and the extraction.
+
+``flow/eco/moved_nets.py`` compares the NETS sections of the revision's final DEF and the
+base's, and fails if any net whose pins did not change has other wires, so ``make
+reject-plane-final`` stops on a moved wire. It fails on release 1.2's revision and on a small
+case with a moved clock net (``tests/eco/test_moved_nets.py``).
+
+The route of ``plane_14`` against the held route, both on release 1.2's base. The held route's
+figures come from ``make reject-plane-final`` in a build seeded with that base, and from the
+sign-off command with ``--only equiv,frozen,slack,routing,goals`` at 0.943 ns and ``--only
+frozen,slack`` at 0.892 ns on its final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``plane_14``
+     - Held route
+   * - Nets routed again (with wires before)
+     - 239 (130)
+     - 239 (130)
+   * - Global route wire
+     - 4,240 um
+     - 4,171 um
+   * - Router violations at the end
+     - 0
+     - 0
+   * - Nets with the same pins and other wires
+     - 22, one a clock leaf (``clknet_leaf_16__05649_``)
+     - 0
+   * - Nets rerouted (sign-off's figure)
+     - 342
+     - 320
+   * - Setup into the change at 0.943 / 0.892 ns
+     - +224.7 / +173.7 ps
+     - +212.5 / +161.5 ps
+   * - Hold at FF into the change, from the flag flops
+     - +32.8, +24.0 ps
+     - +33.1, +23.9 ps
+   * - Partition setup at 0.943 / 0.892 ns, hold at FF (sign-off)
+     - +56.3 / +20.3 ps, +12.2 ps
+     - +55.2 / +20.3 ps, +12.2 ps
+   * - Layers that differ from the base
+     - V1, M2 to M5
+     - V1, M2 to M5
+
+The changed nets now go around the held wires, which costs their paths about 12 ps of setup
+and leaves the partition's worst paths as they were. ``equiv``, ``frozen`` (all six keeps at 0
+changes), ``slack`` and ``routing`` passed. The ECO goals passed, and the die area and power
+goals had no figure in a run without those checks. The decks, the top's configurations and the
+rest of the sign-off run were not run on the held route.
 
 Figures
 ~~~~~~~
