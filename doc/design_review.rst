@@ -364,3 +364,65 @@ Checked and found to hold:
   buffer.
 - Repair. Spare gates are dont_touch, so the base's repairs at placement, clock tree and
   global route leave them, and the metal-only stage runs no repair.
+
+Pass-type clock gates (release 1.3)
+-----------------------------------
+
+The power plan (Specification, section Pass-type clock gates) was read by one reviewer with
+no part in it, against release 1.2's power report and the pass schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan asked 2.5 mW of each partition (5%) and counted the divider's logic as a
+       saving. The divider's inputs already change only on the last frame's sums, so its
+       logic is quiet in the other passes, and gating gives about 2.0 mW: the divider's
+       registers and clock leaves and under 0.3 mW of the magnitude pipeline and window.
+     - high
+     - The goals are 4% (47.25 and 45.5 mW a partition, 217.0 and 210.0 mW at the top). Each
+       lever was budgeted by group from sign-off's per-instance power of release 1.2 before
+       any RTL, and the accumulator's contribution and compare groups and the SRAM holding
+       registers were added.
+     - The power check of every configuration, and the budget and the measured saving of
+       each lever by group at both grades in the power run record.
+   * - P2
+     - The divider works 322 to 592 cycles after FN starts at the row engine, in the next
+       tile's F1 and I passes. A window of "FN plus latency" read from the sequencer's current
+       pass covers 0 to 267, so every q would be a held value. The magnitude pipeline lags
+       about 310 cycles in the same way.
+     - high
+     - Each window is decoded at its own group's point from that point's pass stage. The
+       divider's runs from the accumulator read point of FN (a stage over 256 cycles behind,
+       which takes the previous pass's tag) to the q write point of FN.
+     - Every locked bench run, bit-exact against the model, with bursts of 2 to 8 frames
+       (``workload`` at 8, ``mixed_bursts`` and ``stall_sweep`` at 2 and more), and the
+       window assertions.
+   * - P3
+     - A window register loaded on every clock runs a slot ahead while ``advance`` is low.
+       With ``merged_ready`` low on the divider's last slot the gate closes before the last
+       bin's edge, and the q write stores bin 254's value as bin 255.
+     - high
+     - The windows are decodes of the pass stages and the pass register, which load only on
+       ``advance``. Assertions in the partition and the accumulator hold that every advance
+       inside a window clocks its group, with each window stated from the points that feed
+       the group and take its output.
+     - The assertions in every bench run, the count of stalls met on each gate's first and
+       last slot in the locked runs, and the gate-window bench where a slot is never met.
+   * - P4
+     - A swap rule that judges slack before the swap passes every path at +20.3 ps, so two or
+       three swaps on the twiddle multiplier path make it fail, and the metal-only revision
+       cannot resize afterwards.
+     - medium
+     - A swap stands only if its path keeps 15 ps at SS at 0.892 ns after it, in sign-off's
+       timer, with hold, slew and capacitance checked again. No swap was made in this release:
+       the standard cells' leakage at TT is under 0.04 mW a partition (the SRAM views hold
+       0.77 mW of the 0.81 mW), so the gates alone carry the goals.
+     - Setup at both grades of both revisions, and the leakage figure before and after in the
+       power run record.
