@@ -308,12 +308,14 @@ command's rules by a reviewer with no part in them.
        worse in flat timing (``plane_06``), and no cell can be added to mend it. The plan holds
        the other nets only if timing needs it, which is found after the route.
      - medium
-     - The stage routes the changed nets on the base's routed database and the run record
-       counts the nets whose wires moved though their pins did not. Those nets are held as
-       special wiring, routed apart and spliced into the DEF, where hold at FF or the frozen
-       check needs it.
-     - Hold at FF in the partition's reject configurations at both grades, and the project's
-       flat check on the reject revision, each against the base's figure.
+     - Release 1.2 routed the changed nets on the base's routed database, and 22 nets whose
+       pins did not change got new wires, a clock leaf among them. From release 1.3 every
+       untouched net, clock nets included, is held as special wiring while the changed nets
+       are routed, and the stage counts the nets whose wires moved though their pins did not
+       and fails if there is one.
+     - The moved-net count of ``reject-plane-final`` (0 in release 1.3), hold at FF in the
+       partition's reject configurations at both grades, and the project's flat check on the
+       reject revision.
    * - S8
      - In release 1.1 the netlist patch removed 161 base cells on the contribution registers'
        D paths: the 84 inverters, 76 ``HB1xp67`` hold delays and one ``BUFx2``. In the
@@ -333,9 +335,13 @@ command's rules by a reviewer with no part in them.
        net is an inverter, a NAND2 or AND2 with both inputs on one net is an inverter or a
        buffer, and an AOI21 with one input tied is a NOR2.
      - low
-     - Not done in this release. The stage stops and names the kind that ran out, and the
-       ECO notes state that a stop after the base's tape-out means an all-layer revision.
-     - Open.
+     - Release 1.2 stopped and named the kind. From release 1.3 the stage takes the cell's
+       own kind first and, when none is free within the bound, the nearest spare of a kind
+       that a table of exact substitutes allows, with its unused inputs on the spare's tie
+       net. Each table line is proved by truth table against the Liberty functions.
+     - ``make eco-substitution`` (three kinds capped below the change's need: stops without
+       substitutes, maps 109 spares with 14 substitutes on the release 1.3 base, and sign-off's ``equiv`` passes on
+       the result) and the table's own test in ``tests/eco``.
    * - S10
      - Every spare flop at the top joins ``clk_core``, while the top's egress FIFO read side
        and its own chains run on ``clk_isp``. A late fix on the ISP side has no spare flop.

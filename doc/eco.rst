@@ -104,6 +104,13 @@ its patched DEF must pass the sign-off command's ``equiv`` check. On release 1.2
    * - ``equiv`` on the patched DEF
      - PASS, 6 of 6 items
 
+On release 1.3's base (the same make target on the build of the release 1.3 commit, where the
+change needs 11 ``AND2x2``, 4 ``INVx1`` and 85 ``NOR2x1``), the first run stopped with ``no free
+spare AND2x2_ASAP7_75t_R is left for reject_21``. The second mapped 109 spares, of which 14
+substitutes (7 ``AND2x2`` on 4 ``AO22x1``, 2 ``OA21x2`` and 1 ``AO21x1``, 4 ``INVx1`` on 2
+``NOR2x1``, 1 ``NAND2x1`` and 1 ``INVx3``, 3 ``NOR2x1`` on 1 ``AOI21x1`` and 2 ``AOI22x1``), 9.4 um from
+their ideal places on average and 26.7 um at most, and ``equiv`` passed, 6 of 6 items.
+
 The same check failed when the table held a wrong line (an ``AND2x2`` on an ``AO22x1`` with A2
 tied low), with the next states of the 84 contribution registers differing from synthesis.
 Without caps the stage maps the change exactly as before and writes the same DEF. The case

@@ -562,6 +562,59 @@ gave a third tree (576 buffers), 1,093 hold buffers, 27,141 cells and +22.0 ps s
 spread gives. Its cause was not traced further. The top's power and sign-off were not run on
 these layouts.
 
+In release 1.3 (run ``release_04``, the new partition's views and the free-area points) the
+top's stage placed its 15 clusters and the ``clk_isp`` cluster with these distances, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic cells
+     - Largest
+     - Mean
+   * - ingress
+     - 1,197
+     - 127.0
+     - 19.7
+   * - lane 0
+     - 4,220
+     - 129.0
+     - 14.7
+   * - lane 1
+     - 4,454
+     - 120.8
+     - 24.6
+   * - lane 2
+     - 4,036
+     - 74.3
+     - 30.0
+   * - lane 3
+     - 3,911
+     - 90.7
+     - 60.1
+   * - overlap control
+     - 417
+     - 121.6
+     - 67.0
+   * - egress
+     - 2,333
+     - 140.1
+     - 24.2
+   * - not reached
+     - 243
+     - 122.2
+     - 36.9
+   * - all
+     - 20,811
+     - 140.1
+     - 31.0
+
+The partition's spares did not change (33.5 um largest, 9.7 um mean over its 29,909 cells).
+The top's tree in this build is longer than release 1.2's (mean ``clk_core`` arrival 597.9
+against 460.5 ps at SS), with about 1,600 hold buffers at global route. A top built on the
+same partition with the grid of points missed setup by 198 ps, so the free-area points were
+kept. The top meets every target with them (run record ``plane_15``).
+
 Maps
 ~~~~
 
@@ -571,9 +624,7 @@ flops in red and macros in blue, each standard cell enlarged to a 1 um square. E
 spares is ringed by an 8 um frame centred on its tie cell. The partition's map shows the
 accumulator pool as two columns of groups over the contribution registers, the sequencer pool
 to their west and the 21 clusters. The top's map shows its clusters over the logic of the
-ingress strip, the gap and the egress strip. The map of the top below was drawn from the
-routed top of the run above. The partition's map below is release 1.2's, drawn before the maps
-showed the logic.
+ingress strip, the gap and the egress strip. Both maps below were drawn from the release 1.3 build (run ``release_04``).
 
 .. image:: merge_plane_spares.png
    :width: 300

@@ -33,10 +33,49 @@ see. A lock-step comparison of each survivor with the unmutated RTL (below) back
 reasons. The RTL is not changed to remove a survivor.
 
 
+Release 1.3 draw
+----------------
+
+The pass-type clock gates changed the text of the sequencer, the accumulator, the partition's
+top module and the SRAM wrappers, so the partition's draw changed. The figures come from the
+whole sign-off runs of the release 1.3 build from a clean checkout (run ``release_04``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configurations
+     - All mutants caught
+     - Control mutants caught
+     - Survivors
+     - Not counted
+   * - ``merge_plane``, ``merge_plane_fast``
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+     - 3, 7, 96, 105
+     - 1 proved equivalent; 11, 23 and 100 set aside and redrawn
+
+By the design's own bench alone, which binds at a release, the partition has 93.3% and 85%.
+The survivors are the same changes as survivors of the release 1.2 draw, at new numbers or
+lines, and their reasons below stand:
+
+- 3 is the release 1.2 draw's 3 (``plane_sequencer.sv:346``). The compare that it breaks now
+  also feeds the window unit's clock window, which then also opens in idle passes at the row
+  point. That clocks the window unit in passes whose samples no later point takes, so no port
+  changes.
+- 7 is the release 1.2 draw's 8 (``plane_transpose.sv:22``).
+- 96 is unchanged.
+- 105 is the release 1.2 draw's 104 (``plane_accumulator.sv:294``).
+
+No survivor lies in the new window decodes or gate enables. Note that the mutated level is
+read without its assertions, so a window that closed one slot early, which the bit-exact
+output does not show (``doc/verification.rst``), would be left to the window assertions of
+the unmutated benches.
+
+
 Current draws
 -------------
 
-The figures come from the mutant and coverage checks run alone on commit 3bf9512
+The release 1.2 draws, kept for the reasons below. The figures come from the mutant and coverage checks run alone on commit 3bf9512
 (``signoff run signoff/NAME.toml --only mutants,coverage``) in the four 1.06 GHz
 configurations, base and reject. The RTL and benches are those of commit f3c219f, which gated
 the SRAM clocks, and no later commit changes them. Each run's ``mutants/mutants.csv`` has the
