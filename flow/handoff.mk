@@ -214,9 +214,14 @@ $(plane_work)/check_model_timing.log: $(foreach corner,$(HANDOFF_TIMED_CORNERS),
 	@mv $$@.tmp $$@
 
 # TOP: COPIES
+# The top's parasitics are sign-off's extraction of its routed layout, which both revisions
+# share. Its models are written from them too: with the top's clock tree of about 600 ps at SS,
+# the layout tool's own extraction put the scan ports' arcs 9 ps from sign-off's.
+HANDOFF_TOP_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+
 $(top_out)/$(TOP).gds: $(top_gds)
 	$$(copy)
-$(top_out)/$(TOP)_%.spef: $(top_source)/final.spef
+$(top_out)/$(TOP)_%.spef: $(HANDOFF_TOP_SPEF)
 	$$(copy)
 
 # TOP: ABSTRACT, NETLIST AND PIN ORDER
