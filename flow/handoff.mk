@@ -31,6 +31,11 @@ HANDOFF_PLANE_reject ?= $(BUILD)/merge_plane_reject/layout
 HANDOFF_TOP_reject ?= $(TOP_DIR)
 HANDOFF_TOP_GDS_reject ?= $(BUILD)/merge_engine_reject/layout/final.gds
 
+# The top's parasitics are sign-off's extraction of its routed layout, which both revisions
+# share, and its models are written from them. With the top's clock tree of about 600 ps at SS,
+# the layout tool's own extraction put the scan ports' arcs 9 ps from sign-off's.
+HANDOFF_TOP_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+
 # The reject revision's partition and top GDS are written by its ECO stage. A file there that
 # no rule makes stops the hand-off, by name, rather than leaving a view out.
 $(HANDOFF_PLANE_reject)/%:
@@ -214,11 +219,6 @@ $(plane_work)/check_model_timing.log: $(foreach corner,$(HANDOFF_TIMED_CORNERS),
 	@mv $$@.tmp $$@
 
 # TOP: COPIES
-# The top's parasitics are sign-off's extraction of its routed layout, which both revisions
-# share. Its models are written from them too: with the top's clock tree of about 600 ps at SS,
-# the layout tool's own extraction put the scan ports' arcs 9 ps from sign-off's.
-HANDOFF_TOP_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
-
 $(top_out)/$(TOP).gds: $(top_gds)
 	$$(copy)
 $(top_out)/$(TOP)_%.spef: $(HANDOFF_TOP_SPEF)
