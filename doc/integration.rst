@@ -132,7 +132,8 @@ mode and corner that each file serves.
      - both
      - all
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
-     - extracted parasitics, copied from the final stage
+     - extracted parasitics: the partition's copied from the final stage, the top's from
+       sign-off's extraction of the routed top
      - both
      - both
      - ss, tt, ff
@@ -380,9 +381,13 @@ compares every port's arcs with the same paths timed on the netlist in the same 
   writer lies between the two, and 2 ps is allowed.
 - The top's reference is the flat check's session of the same revision, which writes the port
   arcs before its grades. It reads sign-off's extraction of both levels and the partitions as
-  netlists, where the top's models come from the layout's extraction with the partitions'
-  models inside. The two extractions differ by up to about 10 ps on these arcs at ``ss``, so
-  8 ps is allowed, the hold uncertainty of the constraints.
+  netlists, where the top's models come from sign-off's extraction of the top with the
+  partitions' models inside, so the partitions' models and extraction lie between the two, and
+  8 ps is allowed, the hold uncertainty of the constraints. Up to release 1.2 the top's models
+  came from the layout's own extraction. With release 1.3's longer clock tree (about 600 ps at
+  ``ss``) that put ``scan_out[4]`` 9.2 ps and ``scan_in[4]`` 9.1 ps on the optimistic side,
+  and the check failed. From sign-off's extraction the worst is 3.4 ps (``scan_out[0]``
+  ``output_min`` at ``ss``) in the hand-off of run ``release_04``.
 
 The model's session reads each grade's hand-off SDC without its reference pins, which lie
 inside the block, so there the budgets count from the clock port. The arcs do not depend on

@@ -40,3 +40,6 @@ plane_13,merge_plane and merge_engine,98c04cd,whole sign-off with spare cells at
 plane_13b,merge_plane and merge_engine,ae6288b,power and clock checks of the same build without spare cells,,,,,,,,plane_13_spare_cells.rst
 plane_14,merge_plane_reject,39c3671,metal-only reject revision on the spares: whole sign-off at both grades (all but record),+20.3 (892 ps) / +56.3 (943 ps),0,+12.2,0,0,4922,32894,plane_14_metal_only_reject.rst
 release_03,all eight configurations,1829867,whole sign-off from a clean checkout at both grades (PASS; reject tops rerun after a full disk),+20.3 partition / +51.9 top (892 ps),0,+12.2 / +10.1,0,0,4922 / 4363,32894 / 26416,release_03_clean_checkout.rst
+top_16,merge_engine,c277c70,flat check's register count against the top's sign-off on release 1.2's layouts,+20.3 (892 ps),0,+10.1,,,,,top_16_flat_register_count.rst
+plane_15,merge_plane and merge_engine,714d446,pass-type clock gates: power by group before and after at both grades (46.99 / 45.25 mW partition; 215.60 / 208.50 mW top),+24.4 partition / +51.7 top (892 ps),0,+13.3 / +9.9,0,0,4898 / 4535,32676 / 28634,plane_15_power_recovery.rst
+release_04,all eight configurations,714d446,whole sign-off from a clean checkout at both grades (PASS; power goals met),+24.4 partition / +51.7 top (892 ps),0,+13.3 / +9.9,0,0,4898 / 4535,32676 / 28634,release_04_clean_checkout.rst
