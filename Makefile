@@ -238,7 +238,8 @@ bench:
 # CLOCK WINDOW EDGES
 # Stalls that the design's bench runs meet at each window's first and last slot, counted by a
 # monitor bound into the partitions, then the partition bench that stalls at every edge, on the
-# RTL and on copies whose window closes early. Outside sign-off's bench and CI.
+# RTL and on copies whose window closes early. CI runs the first two, not the copies, which must
+# fail.
 GATE_GROUPS = divider window magpow
 gate_sim = SIM="$(SIM)" SIM_CHECK_ARGS="$(SIM_CHECK_ARGS)"
 
@@ -261,17 +262,18 @@ gate-bench-early:
 	done
 
 # CI
-# Every landing: the benches of both revisions with their coverage and mutants, the partition
-# through global placement and its proof against the RTL, each level's constraints on its placed
-# or synthesized design (the top timed by the placed partition's view), the floorplan and scan
-# targets, and the own tests of the model and of the netlist patch. Each step prints its time.
+# Every landing: the benches of both revisions with their coverage and mutants, the gate-window
+# bench and stall count, the partition through global placement and its proof against the RTL,
+# each level's constraints on its placed or synthesized design (the top timed by the placed
+# partition's view), the floorplan and scan targets, and the own tests of the model and of the
+# netlist patch. Each step prints its time.
 CI = $(BUILD)/ci
 took = echo "$@: $$SECONDS s"
 
-.PHONY: ci ci-bench-plane ci-bench-top ci-bench-plane-reject ci-bench-top-reject ci-place ci-equiv ci-early-plane \
+.PHONY: ci ci-bench-plane ci-bench-top ci-bench-plane-reject ci-bench-top-reject ci-gates ci-place ci-equiv \
+  ci-early-plane ci-early-top ci-fast-design ci-early-plane-fast ci-early-top-fast ci-targets ci-model
+ci: ci-bench-plane ci-bench-top ci-bench-plane-reject ci-bench-top-reject ci-gates ci-equiv ci-early-plane \
   ci-early-top ci-fast-design ci-early-plane-fast ci-early-top-fast ci-targets ci-model
-ci: ci-bench-plane ci-bench-top ci-bench-plane-reject ci-bench-top-reject ci-equiv ci-early-plane ci-early-top \
-  ci-fast-design ci-early-plane-fast ci-early-top-fast ci-targets ci-model
 
 ci-bench-plane:
 	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --only lock,design,bench,coverage,mutants --out $(CI)/$(PLANE)-bench; $(took)
@@ -287,6 +289,9 @@ ci-bench-plane-reject: reject-src
 ci-bench-top-reject: reject-src
 	SECONDS=0; $(SIGNOFF) run signoff/$(TOP)_reject.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI)/$(TOP)_reject-bench; $(took)
+
+ci-gates:
+	SECONDS=0; $(MAKE) --no-print-directory gate-bench gate-stalls; $(took)
 
 ci-place:
 	SECONDS=0; $(MAKE) --no-print-directory plane-place; $(took)

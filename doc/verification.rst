@@ -9,10 +9,10 @@ decoded from pass stages that move only on ``advance``. A stall on a window's fi
 slot must therefore keep the window as it is until the advance that it waits for (the
 specification, section Pass-type clock gates). We check this in two ways: we count the
 stalls that the design's bench meets at those slots, and a partition bench stalls at every one
-of them on purpose. ``make gates`` runs both, and the failing copies below. None of it is part
-of sign-off's bench or of ``make ci``. The figures below come from one ``make gates`` on the
-commit that added these notes, and the early copies without assertions from the script's own
-options named with them.
+of them on purpose. ``make gates`` runs both, and the failing copies below. CI runs both
+(``make ci-gates``) but not the copies, and none of it is part of sign-off's bench. The figures
+below come from one ``make gates`` on the commit that added these notes, and the early copies
+without assertions from the script's own options named with them.
 
 A monitor (``tb/gates/plane_gate_monitor.sv``) is bound into ``merge_plane`` by
 ``tb/gates/plane_gate_bind.sv`` and is compiled only in these runs. It counts advances from the
