@@ -303,8 +303,8 @@ ci-early-plane: ci-place
 	SECONDS=0; $(SIGNOFF) run signoff/$(PLANE).toml --early $(PLANE_PLACED_DEF) --out $(CI)/$(PLANE)-early; $(took)
 
 ci-early-top: ci-place
-	SECONDS=0; $(MAKE) --no-print-directory plane-views synth-top PLANE_VIEW_DB=$(PLANE_DIR)/5_place.odb PLANE_VIEW_SPEF= \
-	  && $(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH) --out $(CI)/$(TOP)-early; $(took)
+	SECONDS=0; $(MAKE) --no-print-directory plane-views synth-top PLANE_VIEW_DB=$(PLANE_DIR)/5_place.odb PLANE_VIEW_SPEF=; \
+	  $(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_SYNTH) --out $(CI)/$(TOP)-early; $(took)
 
 # The 1.12 GHz configurations share the benches, so only their lock and design descriptions are
 # checked, and their constraints on the same placed partition and synthesized top.
