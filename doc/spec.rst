@@ -768,8 +768,8 @@ Partition
 
 The partition is a rectangle at 52% starting utilization, with standard cells and macros
 counted over the core, and a height over width of about 1.45, which the height under the
-top's notch bounds. It is sized from the synthesized netlist in ``doc/floorplan.rst``
-(Partition).
+top's notch bounds. It was sized from release 1.3's synthesized netlist, and that outline is
+held from then on (``doc/floorplan.rst``, Held outline).
 
 The placement follows the data flow from west to east:
 

@@ -8,10 +8,11 @@ PLANE_SDC ?= constraints/merge_plane.sdc
 PLANE_DIR ?= build/merge_plane/layout
 
 # FLOORPLAN SETTINGS
-# Percent, cells and macros over the core
+# Die, um, held at release 1.3's outline because an SoC floorplan places the block by it.
+# Sizing it from each new netlist moved every pin.
+PLANE_DIE := 98.604 142.020
+# Starting utilization, percent, cells and macros over the core, that the die was sized for
 PLANE_UTILIZATION := 52
-# Core height over width
-PLANE_ASPECT := 1.45
 # Accumulator channel between weight and sum banks, um
 PLANE_CHANNEL := 20
 # Rows cut beside and above each macro, um
@@ -68,7 +69,7 @@ plane_libs = $(call asap7_cell_libs,$(1)) $(foreach macro,$(PLANE_MACROS),$(ASAP
 plane_env = CLK_CORE_PERIOD=$(CLK_CORE_PERIOD) PLATFORM_DIR=$(ASAP7) TECH_LEF=$(ASAP7_TECH_LEF) \
   CELL_LEFS="$(ASAP7_CELL_LEFS)" MACRO_LEFS="$(PLANE_MACRO_LEFS)" \
   LIB_FILES="$(strip $(call plane_libs,SS))" SDC=$(PLANE_SDC) \
-  CORE_UTILIZATION=$(PLANE_UTILIZATION) CORE_ASPECT=$(PLANE_ASPECT) \
+  DIE_SIZE="$(PLANE_DIE)" \
   CHANNEL_WIDTH=$(PLANE_CHANNEL) MACRO_HALO="$(PLANE_HALO)" ROUTING_LAYERS=$(PLANE_LAYERS)
 plane_settings = $(LAYOUT_TOOL) $(LAYOUT_VERSION) $(plane_env)
 

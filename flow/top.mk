@@ -9,6 +9,9 @@ TOP_SDC ?= constraints/merge_engine.sdc
 TOP_DIR ?= build/merge_engine/layout
 
 # FLOORPLAN SETTINGS
+# Die, and the south-west corner of the notch, um, held at release 1.3's outline
+TOP_DIE := 325.944 298.350
+TOP_NOTCH := 233.226 195.750
 # Channels between the partitions, at most 12 um
 TOP_CHANNEL := 12
 # Ingress strip on the west edge, um
@@ -19,7 +22,7 @@ TOP_ARRAY_GAP := 12
 TOP_BUFFER_CHANNEL := 24
 # Egress logic below the line buffers, um
 TOP_EGRESS := 20
-# Space between the north line buffers and the notch, um
+# Least space between the north line buffers and the notch, um
 TOP_NOTCH_CLEARANCE := 4.32
 TOP_HALO := 2.0 2.16
 TOP_LAYERS := M2-M7
@@ -66,7 +69,8 @@ top_env = CLK_CORE_PERIOD=$(CLK_CORE_PERIOD) PLATFORM_DIR=$(ASAP7) TECH_LEF=$(AS
   LIB_FILES="$(strip $(TOP_LIBS))" SDC=$(TOP_SDC) \
   PLANE_CHANNEL=$(TOP_CHANNEL) INGRESS_WIDTH=$(TOP_INGRESS) ARRAY_GAP=$(TOP_ARRAY_GAP) \
   BUFFER_CHANNEL=$(TOP_BUFFER_CHANNEL) EGRESS_HEIGHT=$(TOP_EGRESS) \
-  NOTCH_CLEARANCE=$(TOP_NOTCH_CLEARANCE) MACRO_HALO="$(TOP_HALO)" ROUTING_LAYERS=$(TOP_LAYERS)
+  NOTCH_CLEARANCE=$(TOP_NOTCH_CLEARANCE) DIE_SIZE="$(TOP_DIE)" NOTCH_CORNER="$(TOP_NOTCH)" \
+  MACRO_HALO="$(TOP_HALO)" ROUTING_LAYERS=$(TOP_LAYERS)
 top_settings = $(LAYOUT_TOOL) $(LAYOUT_VERSION) $(top_env)
 
 # From the clock tree on, setup and hold are repaired at both corners in one session, with

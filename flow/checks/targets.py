@@ -160,8 +160,9 @@ def utilization(arguments):
         result.finish()
 
     if arguments.level == "plane":
-        # The floorplan sizes the core from the synthesized netlist at the starting utilization,
-        # rounded up to whole sites and rows, so the start can only lie a little below the target.
+        # The held core was sized from release 1.3's netlist at the starting utilization, rounded
+        # up to whole sites and rows. A netlist that has grown since, or shrunk by more than the
+        # rounding, fails here.
         settings = {}
         with open(arguments.settings) as handle:
             for line in handle:

@@ -14,34 +14,34 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CORE SIZE
-# The core is sized from the synthesized netlist (cells and macros) at the starting
-# utilization, with the height over width that the top level's column of partitions needs.
+# OUTLINE
+# The die is held at its committed size rather than sized from the netlist, so that a netlist
+# change moves neither the outline nor the pins. The core stays four rows inside it and must
+# hold whole sites and rows.
+set site_width 0.054
+set row_height 0.270
+set margin [expr {4 * $row_height}]
+lassign $::env(DIE_SIZE) die_width die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+foreach {length step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    error [format "core side %.3f um is no whole number of %.3f um steps" $length $step]
+  }
+}
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
 set netlist_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_target [expr {$netlist_area / $utilization}]
-
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {sqrt($core_target / $::env(CORE_ASPECT))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
-
-# Four rows of margin keep the pins and the die edge clear of the rails.
-set margin [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-
-puts [format "FLOORPLAN netlist_area %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
-  $netlist_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+puts [format "FLOORPLAN die %.3f x %.3f um (held), core %.3f x %.3f um (%.1f um2), netlist_area %.1f um2, starting utilization %.2f%%" \
+  $die_width $die_height $core_width $core_height [expr {$core_width * $core_height}] $netlist_area \
+  [expr {100.0 * $netlist_area / ($core_width * $core_height)}]]
 
 # MACRO PLACEMENT
 proc find_macro {block pattern} {

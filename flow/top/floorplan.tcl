@@ -34,7 +34,8 @@ set track 0.048
 # OUTLINE
 # From west to east: the ingress strip, the 2 x 2 partition array, a gap, and the line buffer
 # block with its overlap-add channel. The line buffers and the egress logic below them stand
-# under the notch for the ISP statistics block at the north-east corner.
+# under the notch for the ISP statistics block at the north-east corner. The die and the notch
+# are held at their committed corners, and the macros placed by the settings must fit them.
 lassign [master_size $db merge_plane] plane_width plane_height
 lassign [master_size $db fakeram7_256x256] buffer_width buffer_height
 set margin [expr {4 * 0.27}]
@@ -59,10 +60,8 @@ set buffer_right_x [snap_up [expr {$buffer_left_x + $buffer_width + $buffer_chan
 set buffer_south_y [snap_up [expr {$margin + $egress_height}] $track]
 set buffer_north_y [snap_up [expr {$buffer_south_y + $buffer_height + $halo_y}] $track]
 
-set die_width [snap_up [expr {$buffer_right_x + $buffer_width + $margin}] 0.054]
-set die_height [snap_up [expr {$array_north + $margin}] 0.27]
-set notch_x [snap_down [expr {$buffer_left_x - $margin}] 0.054]
-set notch_y [snap_up [expr {$buffer_north_y + $buffer_height + $notch_clearance}] 0.27]
+lassign $::env(DIE_SIZE) die_width die_height
+lassign $::env(NOTCH_CORNER) notch_x notch_y
 
 # The die is a rectilinear polygon, so the notch holds no rows, cells, pins or wires.
 initialize_floorplan -site asap7sc7p5t \
@@ -128,6 +127,26 @@ if {$placed != 4} {
 
 puts [format "FLOORPLAN partitions at x %.3f and %.3f, y %.3f and %.3f; line buffers at x %.3f and %.3f, y %.3f and %.3f" \
   $array_x $east_column_x $array_y $north_row_y $buffer_left_x $buffer_right_x $buffer_south_y $buffer_north_y]
+
+# FIT
+# Every macro stands inside the core, and one that reaches under the notch stays at least the
+# notch clearance below it.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set y0 [expr {double([$box yMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  set y1 [expr {double([$box yMax]) / $dbu}]
+  set inside [expr {$x0 >= $margin - 1e-6 && $y0 >= $margin - 1e-6 && \
+    $x1 <= $die_width - $margin + 1e-6 && $y1 <= $die_height - $margin + 1e-6}]
+  set under_notch [expr {$x1 > $notch_x - $margin + 1e-6}]
+  if {!$inside || ($under_notch && $y1 > $notch_y - $notch_clearance + 1e-6)} {
+    error [format "%s (%.3f %.3f %.3f %.3f) does not fit the held outline" [$inst getName] $x0 $y0 $x1 $y1]
+  }
+}
 
 # KEEP-OUTS
 # The partition channels carry the feeds to the east column, the clock and the buffers of
