@@ -102,7 +102,7 @@ $(TOP_SYNTH): $(call stamp,synth-$(TOP))
 -include flow/plane.mk flow/top.mk
 include flow/checks.mk
 include flow/handoff.mk
-SIGNOFF_CHECKS += check-scan check-xprop check-flat check-targets equiv-final
+SIGNOFF_CHECKS += check-scan check-xprop check-flat check-targets check-outline equiv-final
 PLANE_DIR ?= $(BUILD)/$(PLANE)/layout
 PLANE_PLACED_DEF ?= $(PLANE_DIR)/5_place.def
 PLANE_PLACED_V ?= $(PLANE_DIR)/5_place.v
@@ -320,7 +320,7 @@ ci-targets: ci-place
 	SECONDS=0; $(MAKE) --no-print-directory plane-check; $(took)
 
 ci-model:
-	SECONDS=0; python3 -m pytest -q model tests/eco; $(took)
+	SECONDS=0; python3 -m pytest -q model tests/eco tests/outline; $(took)
 
 # SIGN-OFF
 # Outside CI: every level from a clean checkout to GDS, the sign-off command on each, then the

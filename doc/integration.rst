@@ -16,6 +16,9 @@ Outline and pins
 - Ingress (``ingress_*``), both clocks, both resets and the scan ports are on the west edge, on
   M4. Egress (``egress_*``) is on the south edge, near the south-east end, on M5.
 - The block routes on M1 to M7. M8 and above are free over the block for SoC routing.
+- The outline, pin positions, pin order and pin layers of both levels are release 1.3's and
+  stay so until a release states a change. ``make signoff`` compares both hand-off LEFs with
+  references drawn from release 1.3's build (``tests/cases/outline``).
 
 
 Clocks

@@ -165,7 +165,8 @@ check-targets-placed:
 # The same checks on the reject revision, every one measured before the run fails
 .PHONY: check-reject
 check-reject:
-	$(MAKE) --no-print-directory --keep-going REVISION=reject check-scan check-xprop check-flat check-targets
+	$(MAKE) --no-print-directory --keep-going REVISION=reject check-scan check-xprop check-flat check-targets \
+	  check-outline
 
 # SIGN-OFF
 # Under make signoff the checks read what the layout and the sign-off command have just built.

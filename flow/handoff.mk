@@ -356,6 +356,31 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 .PHONY: handoff
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-$(revision))
 
+# OUTLINE AND PINS
+# Each level's hand-off LEF of the revision against its committed reference, to the nm: size,
+# origin, foreign point, obstructions, and every pin's direction, layer and shapes. The
+# references are drawn from release 1.3's build and are written again only when a release
+# moves the outline or the pins on purpose, with the build named in OUTLINE_BUILD.
+OUTLINE_REFERENCES = tests/cases/outline
+OUTLINE_BUILD ?=
+outline_lef = $(HANDOFF)/$(REVISION)/$(1)/$(1).lef
+
+.PHONY: check-outline outline-references
+check-outline: $(call outline_lef,$(PLANE)) $(call outline_lef,$(TOP)) flow/checks/outline_pins.py
+	failed=0; \
+	for level in $(PLANE) $(TOP); do \
+	  python3 flow/checks/outline_pins.py check --lef $(call outline_lef,$$level) \
+	    --reference $(OUTLINE_REFERENCES)/$${level}_pins.txt || failed=1; \
+	done; \
+	exit $$failed
+
+outline-references: $(call outline_lef,$(PLANE)) $(call outline_lef,$(TOP)) flow/checks/outline_pins.py
+	@test -n "$(OUTLINE_BUILD)" || { echo "OUTLINE_BUILD must name the build that the LEFs come from"; exit 1; }
+	for level in $(PLANE) $(TOP); do \
+	  python3 flow/checks/outline_pins.py reference --lef $(call outline_lef,$$level) --macro $$level \
+	    --build "$(OUTLINE_BUILD)" --out $(OUTLINE_REFERENCES)/$${level}_pins.txt || exit 1; \
+	done
+
 # FLAT FIGURES
 # make handoff runs the flat check of a revision whose port arcs are not there yet. Under make
 # signoff the hand-off follows the flat checks of both revisions, in a make of its own so that
