@@ -31,13 +31,52 @@ The core sits 1.08 um (four rows) inside the die at both levels, which leaves ro
 partition's supply ring and keeps pins off the row ends.
 
 
+Held outline
+------------
+
+An SoC floorplan places the block by its outline and pins, so both levels now keep release
+1.3's outline. The floorplan scripts take the die from ``PLANE_DIE``, ``TOP_DIE`` and
+``TOP_NOTCH`` in the level's settings instead of sizing it from the netlist. The figures are
+the ones that the derivations below gave on release 1.3's netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Notch, south-west corner
+     - Core
+   * - partition
+     - 98.604 x 142.020 um
+     - 
+     - 96.444 x 139.860 um (1,786 sites by 518 rows)
+   * - top
+     - 325.944 x 298.350 um
+     - x 233.226, y 195.750 um (notch 92.718 x 102.600 um)
+     - 1.08 um inside the die and the notch
+
+- Release 1.3's partition netlist (7,011.9 um\ :sup:`2` of cells and SRAMs) starts at 51.98%
+  in the held core. The targets check still holds the start between 51.5% and 52.05%, so a
+  netlist that moves out of that band needs a decision on the outline.
+- The partition's floorplan stops if the held core is not a whole number of sites and rows.
+  The top keeps the placement rules below and stops if a partition or line buffer falls
+  outside the core or comes within 4.32 um of the notch.
+- Pins are placed along the held edges by the same rules as before, so positions and order do
+  not move either. The outline check (``make check-outline``, part of ``make signoff`` for both
+  revisions) compares each level's hand-off LEF with a reference drawn from release 1.3's
+  build: size, origin, foreign point, obstructions and every pin's direction, layer and
+  shapes, to the nm. The references are written again (``make outline-references``) only by
+  a release that moves the outline or the pins on purpose. The check's results on release
+  1.3's and release 1.2's LEFs are in ``top_18``.
+
+
 Partition
 ---------
 
-The core is sized from the netlist area at the starting utilization, with the height over
-width fixed at 1.45. That gives a partition 142.29 um high, so that two partitions and a
-channel make a top 298.89 um high, whose lower 65% (under the notch) holds the two line
-buffers and the egress logic (195.75 um).
+Up to release 1.3 the core was sized from the netlist area at the starting utilization, with
+the height over width fixed at 1.45 (section Held outline). That gives a partition 142.29 um
+high, so that two partitions and a channel make a top 298.89 um high, whose lower 65% (under
+the notch) holds the two line buffers and the egress logic (195.75 um).
 
 .. list-table::
    :header-rows: 1

@@ -43,3 +43,4 @@ release_03,all eight configurations,1829867,whole sign-off from a clean checkout
 top_16,merge_engine,c277c70,flat check's register count against the top's sign-off on release 1.2's layouts,+20.3 (892 ps),0,+10.1,,,,,top_16_flat_register_count.rst
 plane_15,merge_plane and merge_engine,714d446,pass-type clock gates: power by group before and after at both grades (46.99 / 45.25 mW partition; 215.60 / 208.50 mW top),+24.4 partition / +51.7 top (892 ps),0,+13.3 / +9.9,0,0,4898 / 4535,32676 / 28634,plane_15_power_recovery.rst
 release_04,all eight configurations,714d446,whole sign-off from a clean checkout at both grades (PASS; power goals met),+24.4 partition / +51.7 top (892 ps),0,+13.3 / +9.9,0,0,4898 / 4535,32676 / 28634,release_04_clean_checkout.rst
+top_18,merge_plane and merge_engine,0369460,held outline: both levels rebuilt to final with release 1.3's outline from settings (final DEFs equal to the release 1.3 build); outline check passes on release 1.3's hand-off LEFs and fails on release 1.2's,,,,,,,,top_18_outline_held.rst
