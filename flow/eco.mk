@@ -31,6 +31,63 @@ eco_env = $(plane_corner_env) PATCH=$(REJECT_DIR)/patch.tcl ECO_SPARE_BOUND=$(EC
   LAYER_ADJUSTMENTS="$(PLANE_LAYER_ADJUSTMENTS)"
 eco_settings = $(plane_corner_settings) $(ECO_SPARE_BOUND) $(PLANE_LAYER_ADJUSTMENTS)
 
+# STAGE COMMANDS
+# The route and the stages after it serve the revision and the substitution case alike. Each
+# takes the layout folder and the label that it prints.
+define eco_route_commands
+@mkdir -p $(1)/reports
+@echo "$(2): route of the touched nets, the others held"
+@$(eco_env) INPUT_DB=$(1)/1_patch.odb OUTPUT_DB=$(1)/3_route.odb REPORT_DIR=$(1)/reports \
+  INPUT_TOUCHED=$(1)/1_touched.txt \
+  $(call run_layout,flow/eco/held_route.tcl,$(1)/3_route.log)
+@grep '^ECO' $(1)/3_route.log
+endef
+
+define eco_final_commands
+@echo "$(2): final database"
+@$(plane_corner_env) FILL_CELLS="$(PLANE_FILL_CELLS)" \
+  INPUT_DB=$(1)/3_route.odb OUTPUT_DB=$(1)/final.odb OUTPUT_DEF=$(1)/final.def \
+  OUTPUT_VERILOG=$(1)/final.v OUTPUT_SPEF=$(1)/final.spef \
+  $(call run_layout,flow/plane/final.tcl,$(1)/final.log)
+endef
+
+define eco_paths_commands
+@echo "$(2): paths of the change"
+@$(eco_env) INPUT_DB=$(1)/final.odb INPUT_SPEF=$(1)/final.spef \
+  INPUT_USED=$(1)/spares_used.txt CHANGE_PERIODS="943 892" \
+  $(call run_layout,flow/eco/report.tcl,$(1)/change_paths.log)
+@grep '^CHANGE' $(1)/change_paths.log
+endef
+
+define eco_layer_tech_commands
+@mkdir -p $(1)
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+  --reference-dir $(1) --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(PLANE_MACRO_LEFS)
+endef
+
+define eco_gds_commands
+@echo "$(2): partition GDS"
+@GDS_ALLOW_EMPTY='fakeram.*' $(call run_logged,klayout -zz -rd design_name=merge_plane \
+  -rd in_def=$(1)/final.def -rd in_files="$(PLANE_CELL_GDS)" -rd seal_file= \
+  -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py,$(1)/final_gds.log)
+endef
+
+define eco_layers_commands
+@echo "$(2): layers changed against the base"
+@python3 flow/eco/layer_diff.py $(PLANE_DIR)/final.gds $(1)/final.gds \
+  --names $(ASAP7)/KLayout/asap7.lyp > $(1)/layers.txt.tmp && mv $(1)/layers.txt.tmp $(1)/layers.txt
+@grep differs $(1)/layers.txt
+endef
+
+define eco_moved_commands
+@echo "$(2): wires moved against the base"
+@python3 flow/eco/moved_nets.py $(PLANE_DIR)/final.def $(1)/final.def > $(1)/moved_nets.txt.tmp \
+  || { cat $(1)/moved_nets.txt.tmp; exit 1; }
+@mv $(1)/moved_nets.txt.tmp $(1)/moved_nets.txt
+@grep '^NETS' $(1)/moved_nets.txt
+endef
+
 # NETLIST PATCH
 # The changed cones, from the revision synthesized on the spare menu, against the netlist of
 # the routed base
@@ -72,12 +129,7 @@ $(call stamp,eco-route): flow/eco/held_route.tcl flow/plane/load_corners.tcl \
   $(REJECT_DIR)/1_patch.odb $(REJECT_DIR)/1_touched.txt
 $(call stamp,eco-route): STAGE_SETTINGS = $(eco_settings)
 $(REJECT_DIR)/3_route.odb: $(call stamp,eco-route)
-	@mkdir -p $(REJECT_DIR)/reports
-	@echo "eco: route of the touched nets, the others held"
-	@$(eco_env) INPUT_DB=$(REJECT_DIR)/1_patch.odb OUTPUT_DB=$@ REPORT_DIR=$(REJECT_DIR)/reports \
-	  INPUT_TOUCHED=$(REJECT_DIR)/1_touched.txt \
-	  $(call run_layout,flow/eco/held_route.tcl,$(REJECT_DIR)/3_route.log)
-	@grep '^ECO' $(REJECT_DIR)/3_route.log
+	$(call eco_route_commands,$(REJECT_DIR),eco)
 
 # FINAL DATABASE
 # The base's own final stage: fill, database, DEF, netlist and extraction
@@ -85,50 +137,29 @@ $(call stamp,eco-final): flow/plane/final.tcl flow/plane/load_corners.tcl flow/p
   $(REJECT_DIR)/3_route.odb
 $(call stamp,eco-final): STAGE_SETTINGS = $(plane_corner_settings) $(PLANE_FILL_CELLS)
 $(REJECT_DIR)/final.odb: $(call stamp,eco-final)
-	@echo "eco: final database"
-	@$(plane_corner_env) FILL_CELLS="$(PLANE_FILL_CELLS)" \
-	  INPUT_DB=$(REJECT_DIR)/3_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(REJECT_DIR)/final.def \
-	  OUTPUT_VERILOG=$(REJECT_DIR)/final.v OUTPUT_SPEF=$(REJECT_DIR)/final.spef \
-	  $(call run_layout,flow/plane/final.tcl,$(REJECT_DIR)/final.log)
+	$(call eco_final_commands,$(REJECT_DIR),eco)
 
 $(REJECT_DIR)/final.def $(REJECT_DIR)/final.v $(REJECT_DIR)/final.spef: $(REJECT_DIR)/final.odb ;
 
 # The change's own paths on the extracted wires, at both speed grades
 $(REJECT_DIR)/change_paths.log: flow/eco/report.tcl $(REJECT_DIR)/final.odb $(REJECT_DIR)/final.spef \
   $(REJECT_DIR)/spares_used.txt
-	@echo "eco: paths of the change"
-	@$(eco_env) INPUT_DB=$(REJECT_DIR)/final.odb INPUT_SPEF=$(REJECT_DIR)/final.spef \
-	  INPUT_USED=$(REJECT_DIR)/spares_used.txt CHANGE_PERIODS="943 892" \
-	  $(call run_layout,flow/eco/report.tcl,$@)
-	@grep '^CHANGE' $@
+	$(call eco_paths_commands,$(REJECT_DIR),eco)
 
 # GDS AND PICTURE
 $(REJECT_DIR)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
-	@mkdir -p $(@D)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --reference-dir $(REJECT_DIR) --lef-files $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(PLANE_MACRO_LEFS)
+	$(call eco_layer_tech_commands,$(REJECT_DIR))
 
 $(REJECT_DIR)/final.gds: $(REJECT_DIR)/final.def $(REJECT_DIR)/klayout.lyt $(PLANE_CELL_GDS)
-	@echo "eco: partition GDS"
-	@GDS_ALLOW_EMPTY='fakeram.*' $(call run_logged,klayout -zz -rd design_name=merge_plane \
-	  -rd in_def=$(REJECT_DIR)/final.def -rd in_files="$(PLANE_CELL_GDS)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(REJECT_DIR)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py,$(REJECT_DIR)/final_gds.log)
+	$(call eco_gds_commands,$(REJECT_DIR),eco)
 
 # Layers of the partition's GDS that differ from the base's, as a report
 $(REJECT_DIR)/layers.txt: $(PLANE_DIR)/final.gds $(REJECT_DIR)/final.gds flow/eco/layer_diff.py
-	@echo "eco: layers changed against the base"
-	@python3 flow/eco/layer_diff.py $(PLANE_DIR)/final.gds $(REJECT_DIR)/final.gds \
-	  --names $(ASAP7)/KLayout/asap7.lyp > $@.tmp && mv $@.tmp $@
-	@grep differs $@
+	$(call eco_layers_commands,$(REJECT_DIR),eco)
 
 # Nets whose pins did not change must keep the base's wires, clock nets included.
 $(REJECT_DIR)/moved_nets.txt: $(PLANE_DIR)/final.def $(REJECT_DIR)/final.def flow/eco/moved_nets.py
-	@echo "eco: wires moved against the base"
-	@python3 flow/eco/moved_nets.py $(PLANE_DIR)/final.def $(REJECT_DIR)/final.def > $@.tmp \
-	  || { cat $@.tmp; exit 1; }
-	@mv $@.tmp $@
-	@grep '^NETS' $@
+	$(call eco_moved_commands,$(REJECT_DIR),eco)
 
 $(REJECT_DIR)/final.png: $(REJECT_DIR)/final.def flow/picture.tcl
 	@$(plane_env) INPUT_DEF=$< OUTPUT_IMAGE=$@ IMAGE_RESOLUTION=0.08 \
