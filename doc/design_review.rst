@@ -341,7 +341,8 @@ command's rules by a reviewer with no part in them.
        net. Each table line is proved by truth table against the Liberty functions.
      - ``make eco-substitution`` (three kinds capped below the change's need: stops without
        substitutes, maps 109 spares with 14 substitutes on the release 1.3 base, and sign-off's ``equiv`` passes on
-       the result) and the table's own test in ``tests/eco``.
+       the result), the same case routed and timed at both grades (``plane_16``) and the table's
+       own test in ``tests/eco``.
    * - S10
      - Every spare flop at the top joins ``clk_core``, while the top's egress FIFO read side
        and its own chains run on ``clk_isp``. A late fix on the ISP side has no spare flop.

@@ -87,7 +87,8 @@ proves the patched netlist as a whole.
 capped below what the reject change needs (``ECO_SPARE_CAPS`` from
 ``tests/cases/eco_spares/caps.txt``: 4 ``AND2x2``, 0 ``INVx1`` and 84 ``NOR2x1``, against 9, 4
 and 86). The first run has no substitutes and must stop. The second must map the change, and
-its patched DEF must pass the sign-off command's ``equiv`` check. On release 1.2's base:
+its patched DEF must pass the sign-off command's ``equiv`` check. Its database is then routed
+and timed as the revision is (Route and timing of the case, below). On release 1.2's base:
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +114,92 @@ their ideal places on average and 26.7 um at most, and ``equiv`` passed, 6 of 6 
 
 The same check failed when the table held a wrong line (an ``AND2x2`` on an ``AO22x1`` with A2
 tied low), with the next states of the 84 contribution registers differing from synthesis.
-Without caps the stage maps the change exactly as before and writes the same DEF. The case
-stops before routing, so the substitutes' wires and timing were not checked.
+Without caps the stage maps the change exactly as before and writes the same DEF.
+
+Route and timing of the case
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The capped run's database goes through the revision's own stages in the case's folder
+(``build/eco_spares/substitutes``): the held route, the base's final stage, the moved-net
+check and the layer comparison with the base's GDS. The make rules of these stages take the
+layout folder as an argument, so the revision and the case run the same scripts with the same
+settings.
+
+Two copies of the partition's reject configurations then read the case's routed DEF and GDS.
+The copy at 0.943 ns runs ``frozen``, ``equiv``, ``routing``, ``drc`` and ``slack``, and the
+copy at 0.892 ns runs ``slack`` alone, since the layout is the same. Every item must print
+its own PASS line.
+
+``flow/eco/change_slack.py`` reads the change's paths from the slack tables that sign-off's
+timer leaves for each mode and corner (``timing/MODE/CORNER/sta.tsv`` in each run's folder).
+The table holds the worst path into every timing endpoint. The script takes the 84 rewired
+register inputs and the D pins of the three spare flops from the netlist patch, and reports
+the worst setup at SS and hold at FF into them, and on the paths that start at the spare
+flops, in ``func`` and ``shift`` at both grades. For each substitute it follows the spare's
+output through logic in the routed netlist to the register pins that it reaches. The slack
+at those pins bounds every path through the substitute. The rule fails if the change keeps
+less than 15 ps of setup or any negative hold, and also if an endpoint has no row, a row
+cannot be read or a table is missing. ``tests/eco/test_change_slack.py`` shows each of these
+failures on a small case.
+
+On the release 1.3 base (run ``plane_16``), with the revision without caps on the same base
+beside it, figures in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision, no caps
+     - Substitution case
+   * - Spares used, substitutes among them
+     - 109, 0
+     - 109, 14
+   * - Nets touched, with wires before
+     - 242, 133
+     - 240, 131
+   * - Nets held for the route, clock nets among them
+     - 35,159, 444
+     - 35,161, 444
+   * - Detailed route wire, router violations at the end
+     - 3,927 um, 0
+     - 4,035 um, 0
+   * - Nets with the same pins and other wires
+     - 0
+     - 0
+   * - Nets rerouted (sign-off's figure)
+     - not run
+     - 321
+   * - Setup into the change at SS, 0.943 / 0.892 ns
+     - +167.5 / +116.5
+     - +171.6 / +120.6
+   * - Hold into the change at FF, from the spare flops
+     - +19.6, +29.5
+     - +20.1, +31.6
+   * - Worst register reached by a substitute, setup at 0.943 / 0.892 ns, hold
+     - no substitute
+     - +202.5 / +151.5, +63.8
+   * - Partition setup at 0.943 / 0.892 ns, hold at FF
+     - +66.6 / +23.6, +13.1
+     - +66.6 / +23.5, +12.5
+   * - Layers that differ from the base
+     - V1 to V4, M2 to M5
+     - V1 to V4, M2 to M5
+
+The figures are ``func`` at SS for setup and at FF for hold. In the case, ``shift`` gives the
+same hold. The worst path into the change is the reject flag's fanout from ``spare_5_9``
+(``acc_reject``) to ``contrib_im[22]`` in both columns, and no substitute is on it. Eleven of
+the substitutes stand in the sequencer's flag pipeline. The worst register that they reach is
+``spare_5_9``, through the ``OA21x2`` and ``INVx3`` substitutes, with +151.5 ps at 0.892 ns.
+The three ``NOR2x1`` substitutes, 26 to 27 um from their ideal places, drive contribution
+registers that keep +311.8 ps or more. The change keeps far more than 15 ps at each grade.
+
+``frozen`` (all six keeps at 0 changes, cells added, removed, resized and moved 0), ``equiv``,
+``routing`` and ``slack`` passed. ``drc`` passed with 0 violations outside the rules that
+stock blocks break, but the command samples 36 of the die's 150 windows, so the rest of the
+die was not checked. The case's partition hold reads 0.7 ps lower than the revision's on the
+same untouched path (``tail_b_weight[9]`` to a scan input of ``rd_hold[15]``), whose wires
+are held, and was not traced further. ``lvs``, ``antenna``, ``power``, ``ir``, the other
+timing checks, ``goals`` and the top were not run on the case.
 
 Routing
 ~~~~~~~

@@ -43,3 +43,4 @@ release_03,all eight configurations,1829867,whole sign-off from a clean checkout
 top_16,merge_engine,c277c70,flat check's register count against the top's sign-off on release 1.2's layouts,+20.3 (892 ps),0,+10.1,,,,,top_16_flat_register_count.rst
 plane_15,merge_plane and merge_engine,714d446,pass-type clock gates: power by group before and after at both grades (46.99 / 45.25 mW partition; 215.60 / 208.50 mW top),+24.4 partition / +51.7 top (892 ps),0,+13.3 / +9.9,0,0,4898 / 4535,32676 / 28634,plane_15_power_recovery.rst
 release_04,all eight configurations,714d446,whole sign-off from a clean checkout at both grades (PASS; power goals met),+24.4 partition / +51.7 top (892 ps),0,+13.3 / +9.9,0,0,4898 / 4535,32676 / 28634,release_04_clean_checkout.rst
+plane_16,merge_plane_reject (substitution case),9b51a79,substitution case through the held route: frozen equiv routing drc and slack at 943 ps and slack at 892 ps; change paths +171.6 / +120.6 ps setup and +20.1 ps hold in sign-off's timer,+23.5 (892 ps) / +66.6 (943 ps),0,+12.5,,0,,,plane_16_substitution_routed.rst
