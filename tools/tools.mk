@@ -25,3 +25,8 @@ EQUIV_VERSION := $(shell eqcheck --version)
 
 # Files that every stage run by these tools depends on
 TOOLS_FILES = tools/tools.mk tools/synth.tcl tools/eqcheck.sh tools/eqcheck_job.yaml tools/drop_outputs.py
+
+# HOLD REPAIR
+# The layout tool also pads ends that already meet the hold margin. The top's stages repair only
+# the ends that miss it.
+LAYOUT_HOLD_MISSED_ONLY = -hold_missed_only
