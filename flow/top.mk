@@ -28,7 +28,7 @@ TOP_HALO := 2.0 2.16
 TOP_LAYERS := M2-M7
 
 # PLACEMENT SETTINGS
-TOP_DENSITY := 0.60
+TOP_DENSITY := 0.70
 TOP_PLACE_HOOK ?=
 
 # SPARE CELL SETTINGS
@@ -47,6 +47,19 @@ TOP_SPARE_REGIONS := ingress u_ingress_ lane_0 g_overlap[0]. lane_1 g_overlap[1]
 # CLOCK TREE AND REPAIR SETTINGS
 TOP_CLOCK_LAYERS := M4-M7
 TOP_CLOCK_SKEW := 30
+# Cells of the register trees, named so that the tree builder does not pick their library
+TOP_CLOCK_CELLS := $(foreach size,4f 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+TOP_CLOCK_ROOT_CELL := BUFx24_ASAP7_75t_SL
+# Registers under one leaf buffer, and the leaf's largest span, um
+TOP_CLOCK_CLUSTER_SIZE := 16
+TOP_CLOCK_CLUSTER_DIAMETER := 30
+# Trunk to the partitions and line buffers: its buffers, their longest leg in um, and the delay
+# cells that match the partitions' registers to the top's and bring the line buffers to their
+# advance, at most so many
+TOP_TRUNK_CELL := BUFx16f_ASAP7_75t_SL
+TOP_TRUNK_STEP := 140
+TOP_TRUNK_DELAY_CELLS := BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+TOP_TRUNK_MATCH_ROUNDS := 12
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
 # Line buffers clocked this much earlier than the registers, ps
@@ -156,25 +169,30 @@ $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/6_stitch.odb ;
 # CLOCK TREE
 # The trees of both clocks, balanced against the partitions' insertion delays, then setup and
 # hold repair on the built tree
-$(call stamp,top-cts): flow/top/cts.tcl flow/top/report_clocks.tcl flow/plane/report_stage.tcl \
+$(call stamp,top-cts): flow/top/cts.tcl flow/top/trunk.tcl flow/top/report_clocks.tcl flow/plane/report_stage.tcl \
   $(TOP_DIR)/6_stitch.odb $(TOP_PLANE_TIMING)
-$(call stamp,top-cts): STAGE_SETTINGS = $(top_corner_settings) $(TOP_CLOCK_SKEW) $(TOP_SRAM_CLOCK_ADVANCE)
+top_tree_env = CLOCK_SKEW=$(TOP_CLOCK_SKEW) SRAM_CLOCK_ADVANCE=$(TOP_SRAM_CLOCK_ADVANCE) \
+  CLOCK_CELLS="$(TOP_CLOCK_CELLS)" CLOCK_ROOT_CELL=$(TOP_CLOCK_ROOT_CELL) TRUNK_CELL=$(TOP_TRUNK_CELL) \
+  TRUNK_STEP=$(TOP_TRUNK_STEP) TRUNK_DELAY_CELLS="$(TOP_TRUNK_DELAY_CELLS)" \
+  TRUNK_MATCH_ROUNDS=$(TOP_TRUNK_MATCH_ROUNDS) CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) \
+  CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) HOLD_REPAIR_OPTIONS="$(LAYOUT_HOLD_MISSED_ONLY)"
+$(call stamp,top-cts): STAGE_SETTINGS = $(top_corner_settings) $(top_tree_env)
 $(TOP_DIR)/7_cts.odb: $(call stamp,top-cts)
 	@echo "layout: top clock tree"
-	@$(top_corner_env) CLOCK_SKEW=$(TOP_CLOCK_SKEW) SRAM_CLOCK_ADVANCE=$(TOP_SRAM_CLOCK_ADVANCE) \
+	@$(top_corner_env) $(top_tree_env) \
 	  INPUT_DB=$(TOP_DIR)/6_stitch.odb OUTPUT_DB=$@ \
 	  $(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/7_cts.log)
 
 # ROUTING
 # Global routing with repair at both corners, then detailed routing, each a stage of its own
 # so that the router can be run again from the global routes.
-$(call stamp,top-grt): flow/top/global_route.tcl flow/top/load_corners.tcl flow/plane/report_stage.tcl \
+$(call stamp,top-grt): flow/top/global_route.tcl flow/top/trunk.tcl flow/top/load_corners.tcl flow/plane/report_stage.tcl \
   $(TOP_DIR)/7_cts.odb $(TOP_PLANE_TIMING)
-$(call stamp,top-grt): STAGE_SETTINGS = $(top_corner_settings) $(TOP_LAYER_ADJUSTMENTS)
+$(call stamp,top-grt): STAGE_SETTINGS = $(top_corner_settings) $(TOP_LAYER_ADJUSTMENTS) $(top_tree_env)
 $(TOP_DIR)/8_grt.odb: $(call stamp,top-grt)
 	@mkdir -p $(TOP_DIR)/reports
 	@echo "layout: top global route"
-	@$(top_corner_env) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
+	@$(top_corner_env) $(top_tree_env) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
 	  INPUT_DB=$(TOP_DIR)/7_cts.odb OUTPUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports \
 	  $(call run_layout,flow/top/global_route.tcl,$(TOP_DIR)/8_grt.log)
 

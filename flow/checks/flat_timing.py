@@ -134,6 +134,12 @@ def ungated_liberty(paths, folder):
 
 
 # SESSIONS
+def partition_means(path):
+    with open(path) as handle:
+        return {name: float(mean) for name, mean in re.findall(
+            r"^partition registers (\S+) mean (\S+) over \d+ registers", handle.read(), re.M)}
+
+
 def port_references(text):
     # The register that each clock's port budgets count from, with its latency and the mean
     return {clock: {"pin": pin, "latency_ps": float(latency), "mean_ps": float(mean), "registers": int(count)}
@@ -398,6 +404,17 @@ def main():
                     reference["mean_ps"], reference["registers"]))
     if arguments.port_reference == "all":
         print("  every register of the flat design (--port-reference all)")
+
+    print("partitions' registers against the top's mean (clk_core):")
+    for row in results:
+        if row["timer"] == arguments.timer and row["grade"] == arguments.grade[0] and row["mode"] == "func":
+            reference = row["port_reference"].get("clk_core")
+            log = os.path.join(os.path.dirname(row["reports"]), "timing.log")
+            means = partition_means(log) if os.path.isfile(log) else {}
+            if reference is None or not means:
+                continue
+            print("  %-5s %s" % (row["corner"], ", ".join(
+                "%s %+.1f ps" % (name, mean - reference["mean_ps"]) for name, mean in sorted(means.items()))))
 
     print("worst paths across the partition boundary:")
     for row in results:

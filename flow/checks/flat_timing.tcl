@@ -203,6 +203,26 @@ if {$::env(PROPAGATED) && $::env(PORT_REFERENCE) eq "top"} {
     dict set ::PORT_REFERENCE_PINS [get_name $clock] \
       [top_reference [get_name $clock] $::env(PARTITION_INSTANCES) $signoff]
   }
+  # Each partition's registers against the top's mean, for the clock tree's match
+  foreach instance $::env(PARTITION_INSTANCES) {
+    set times {}
+    foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+      set name [get_full_name $pin]
+      if {[lindex [split $name /] 0] ne $instance || [get_property [get_cells -of_objects $pin] is_memory]} {
+        continue
+      }
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {[string is double -strict $early] && [string is double -strict $late]} {
+        lappend times [expr {($early + $late) / 2.0}]
+      }
+    }
+    if {[llength $times] == 0} {
+      error "no register of $instance is clocked by clk_core"
+    }
+    puts [format "partition registers %s mean %.2f over %d registers" $instance \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+  }
 } elseif {$::env(PROPAGATED)} {
   puts "port reference every register"
 }
