@@ -433,3 +433,85 @@ no part in it, against release 1.2's power report and the pass schedule.
        0.77 mW of the 0.81 mW), so the gates alone carry the goals.
      - Setup at both grades of both revisions, and the leakage figure before and after in the
        power run record.
+
+Top clock tree (release 1.4)
+----------------------------
+
+The tree plan (Burst merge engine: architecture plan, section Top clock tree and hold recovery)
+was read by one reviewer against release 1.3's runs, and release 1.3 itself was read from its
+landed runs, scripts and documents. Rows T1 to T5 are the plan's findings, rows L1 to L5 those
+of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A matched trunk with regional clusters leaves the line buffers' gates no tap near 50 ps
+       before the registers' mean at FF.
+     - high
+     - The line buffers get a branch of the trunk of their own, and delay cells ahead of each
+       gate bring it to 50 ps before the mean at FF, on the placement and again on the routes.
+     - ``TRUNK`` lines of the clock tree and global route logs, and the line buffers' figures
+       in run ``top_19``: -48.1 to -54.3 ps at FF on the routes in all three stability builds.
+   * - T2
+     - A trunk matched at SS leaves the partitions' registers 20 to 30 ps early at FF.
+     - high
+     - The match judges the worst offset over both corners.
+     - The flat check's partition means (``make check-flat``). Open: sign-off puts the
+       partitions +14.6 to +33.3 ps late at SS, within 6.4 ps at FF (pending row
+       ``top_clock_tree:partition_match``, run ``top_19``).
+   * - T3
+     - Unused spare flops sit in scan chains and need a balanced clock.
+     - high
+     - Spare flops stay sinks of the register tree that the tree builder balances.
+     - Spare flops' mean within 4.1 ps of the registers' at SS on the routes (``TREE spare_flops``
+       lines), and scan shift hold in every sign-off run.
+   * - T4
+     - Relative stability bounds could not show instability.
+     - medium
+     - Absolute bounds on two more builds, one with release 1.2's spare grid and one at
+       another density.
+     - Run ``top_19``, section Stability: means within 4.1 ps, hold buffers 310 to 333; the
+       0.65 build's estimated skew of 36.3 ps was not taken to sign-off.
+   * - T5
+     - The hold-buffer count of release 1.2 was counted at another stage.
+     - medium
+     - Hold buffers are counted at the clock tree and global route stages together.
+     - The stage logs and ``TREE hold_buffers``: 310 (release 1.2: 598).
+   * - L1
+     - The top's tree changed without a cause.
+     - high
+     - The tree builder's own choice of cell library was the cause (run ``top_17``); the
+       register trees are now built from named SLVT cells under a designed trunk.
+     - Runs ``top_17`` and ``top_19``.
+   * - L2
+     - The outline and every pin moved in a power release.
+     - high
+     - Both levels take their outline from settings, and a check compares each hand-off LEF
+       with a reference drawn from release 1.3.
+     - ``make check-outline`` in ``make signoff``; it fails on release 1.2's LEFs (run
+       ``top_18``).
+   * - L3
+     - Lane 3 and the overlap control stand far from a spare cluster.
+     - medium
+     - Open: the line buffers keep spares out of the box around all four, the channel between
+       their columns included.
+     - Distances by region in the spare stage log (lane 3 mean 62.0 um, overlap control 40.2
+       um in run ``top_19``'s base).
+   * - L4
+     - The substitution case stopped before routing.
+     - medium
+     - The case is routed by the reject revision's metal-only stages and timed in sign-off's
+       timer at both grades.
+     - ``make eco-substitution`` (run ``plane_16``): change paths +171.6 / +120.6 ps setup.
+   * - L5
+     - The gate-window bench ran outside CI.
+     - low
+     - ``make ci`` runs it (``ci-gates``).
+     - CI, 432 s in all with the bench.

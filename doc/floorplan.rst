@@ -783,6 +783,40 @@ neighbouring flops of a chain sit on different branches of the tree. The others 
 register data inputs and at the SRAMs' inputs, which need 50 ps of hold.
 
 
+Top clock tree
+--------------
+
+The top's ``clk_core`` tree is designed from the port on the west edge (run ``top_19``). A
+BUFx16f beside the port drives three branches:
+
+- the register trees of the top's own registers, clock gates and spare flops, which the tree
+  builder builds from named SLVT buffers (BUFx4f to BUFx24, at most 16 registers and 30 um
+  under a leaf). Release 1.3 let the builder choose, and it built an RVT tree 137 ps longer
+  (run ``top_17``);
+- an H to the four partitions: a hub in the channel between the partition rows, an arm in the
+  ingress strip for the west column and one in the channel between the columns for the east
+  column, each halfway between its two clock pins and driving them without more buffers;
+- a branch along the same channel and across the line buffers to a hub amid their clock pins,
+  with each line buffer's ``ICGx5`` at its pin.
+
+Delay cells then match the branches, one at a time, the one that lowers the worst offset most:
+ahead of the register trees, the H, an arm or a partition pin for the partitions' register
+mean against the top's at SS and FF, where the partition's view gives its registers' middle
+behind the pin, and ahead of each line buffer's gate for 50 ps before the registers' mean at
+FF. The match is made on the placement at the clock tree stage, and again on the global routes
+before and after that stage's repairs (``flow/top/trunk.tcl``). ``clk_isp`` gets a tree of the
+same named cells.
+
+Hold is repaired with a 10 ps margin above the 8 ps uncertainty, at the ends that miss it
+only: the layout tool otherwise pads ends that already meet the margin, which took 1,130 hold
+buffers for 65 missed ends at global route. The top is placed at a density of 0.70 (0.60
+before), which keeps its logic near its channels and takes the buffers that the global route
+repair puts on nets over the partitions and line buffers from 5,337 to 4,094.
+
+The partitions' match at SS is open: sign-off's extraction puts their registers 14.6 to 33.3 ps
+after the top's at SS (within 6.4 ps at FF), while the layout tool's estimates, on which the
+match is made, read them within 10.5 ps (run ``top_19``).
+
 Partition routing
 -----------------
 
