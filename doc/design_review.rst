@@ -464,7 +464,7 @@ of release 1.3.
      - high
      - The match judges the worst offset over both corners.
      - The flat check's partition means (``make check-flat``). Open: sign-off puts the
-       partitions +14.6 to +33.3 ps late at SS, within 6.4 ps at FF (pending row
+       partitions +14.7 to +33.3 ps late at SS, within 6.4 ps at FF (pending row
        ``top_clock_tree:partition_match``, run ``top_19``).
    * - T3
      - Unused spare flops sit in scan chains and need a balanced clock.

@@ -813,7 +813,7 @@ buffers for 65 missed ends at global route. The top is placed at a density of 0.
 before), which keeps its logic near its channels and takes the buffers that the global route
 repair puts on nets over the partitions and line buffers from 5,337 to 4,094.
 
-The partitions' match at SS is open: sign-off's extraction puts their registers 14.6 to 33.3 ps
+The partitions' match at SS is open: sign-off's extraction puts their registers 14.7 to 33.3 ps
 after the top's at SS (within 6.4 ps at FF), while the layout tool's estimates, on which the
 match is made, read them within 10.5 ps (run ``top_19``).
 

@@ -59,12 +59,12 @@ Steps
    * - Mean / skew of the top's registers, SS, sign-off
      - 412.5 / 30.8 ps
      - 427.8 / 27.2 ps
-     - 426.0 ps (flat check)
+     - 426.0 / 20.8 ps (run ``release_05``)
      - 436.7 / 22.0 ps
    * - Partitions against the top, SS / FF, flat
      - not run
      - not run
-     - +14.6 to +33.3 / -3.8 to +6.4 ps
+     - +14.7 to +33.3 / -3.7 to +6.4 ps
      - +15.1 to +31.1 / -1.4 to +7.8 ps
    * - Hold, sign-off
      - +8.7 ps
@@ -90,8 +90,8 @@ What limits the partition match
 -------------------------------
 
 At the clock tree and global route stages the matched partitions stand within +3 to +10 ps at
-SS and -10 to -13 ps at FF of the top's registers. Sign-off's extraction puts them at +14.6 to
-+33.3 ps at SS and -3.8 to +6.4 ps at FF. The estimates read the top's register tree 41 ps
+SS and -10 to -13 ps at FF of the top's registers. Sign-off's extraction puts them at +14.7 to
++33.3 ps at SS and -3.7 to +6.4 ps at FF (run ``release_05``). The estimates read the top's register tree 41 ps
 (SS) and 34 ps (FF) later than sign-off does (467.0 against 426.0 ps), while the trunk's arms
 on M5 to M7 are read closer, so a match made on the estimates lands late at SS. The partition
 trees are RVT and scale from SS to FF by 0.55, the top's SLVT tree by 0.63, and no delay cell
