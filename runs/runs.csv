@@ -47,3 +47,4 @@ top_17,merge_engine,6ebabbe / 0cb5ef8,clock tree and global route of releases 1.
 top_18,merge_plane and merge_engine,0369460,held outline: both levels rebuilt to final with release 1.3's outline from settings (final DEFs equal to the release 1.3 build); outline check passes on release 1.3's hand-off LEFs and fails on release 1.2's,,,,,,,,top_18_outline_held.rst
 plane_16,merge_plane_reject (substitution case),9b51a79,substitution case through the held route: frozen equiv routing drc and slack at 943 ps and slack at 892 ps; change paths +171.6 / +120.6 ps setup and +20.1 ps hold in sign-off's timer,+23.5 (892 ps) / +66.6 (943 ps),0,+12.5,,0,,,plane_16_substitution_routed.rst
 top_19,merge_engine,b48ebc1,designed top clock tree in four steps on release 1.3's partitions; step 3 kept (named SLVT register trees under a matched trunk; hold repair of missed ends; density 0.70),+18.1 (892 ps global route),0,+6.3,2,,4284 / 4311,25556 / 25879,top_19_designed_clock_tree.rst
+release_05,all eight configurations,b48ebc1,whole sign-off from a clean checkout with the designed top clock tree (PASS; own checks and hand-off pass),+24.4 partition / +49.3 top (892 ps),0,+13.3 / +5.4,0,0,4898 / 4285,32676 / 25556,release_05_clean_checkout.rst
