@@ -30,3 +30,8 @@ TOOLS_FILES = tools/tools.mk tools/synth.tcl tools/eqcheck.sh tools/eqcheck_job.
 # The layout tool also pads ends that already meet the hold margin. The top's stages repair only
 # the ends that miss it.
 LAYOUT_HOLD_MISSED_ONLY = -hold_missed_only
+
+# ESTIMATES
+# A hook that the top's stages named in TOP_ESTIMATE_RULES_AT source after the platform's wire
+# values: the layout tool then estimates wires from the kit's extraction rules.
+LAYOUT_ESTIMATE_HOOK = tools/estimate_rules.tcl
