@@ -60,6 +60,15 @@ TOP_TRUNK_CELL := BUFx16f_ASAP7_75t_SL
 TOP_TRUNK_STEP := 140
 TOP_TRUNK_DELAY_CELLS := BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 TOP_TRUNK_MATCH_ROUNDS := 12
+# The global route stage estimates wires from the kit's extraction rules (the tools' hook), so
+# that the trunk's match there carries to sign-off; the clock tree stage keeps the platform's
+# layer values, with which the tree builder balanced the register tree better (19.1 against
+# 36.2 ps of skew in sign-off, run top_20). On release_05's routed top the estimates so made
+# read the top's registers 10.2 ps (SS) and 10.3 ps (FF) earlier than sign-off, and the
+# partitions' offsets 8.3 to 11.0 ps high. The match at global route allows the offsets' mean
+# error at each corner (ps).
+TOP_ESTIMATE_RULES_AT := grt
+TOP_ROUTE_ALLOWANCE := slow 10.0 fast 8.7
 TOP_SETUP_MARGIN := 10
 TOP_HOLD_MARGIN := 10
 # Line buffers clocked this much earlier than the registers, ps
@@ -176,10 +185,12 @@ top_tree_env = CLOCK_SKEW=$(TOP_CLOCK_SKEW) SRAM_CLOCK_ADVANCE=$(TOP_SRAM_CLOCK_
   TRUNK_STEP=$(TOP_TRUNK_STEP) TRUNK_DELAY_CELLS="$(TOP_TRUNK_DELAY_CELLS)" \
   TRUNK_MATCH_ROUNDS=$(TOP_TRUNK_MATCH_ROUNDS) CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) \
   CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) HOLD_REPAIR_OPTIONS="$(LAYOUT_HOLD_MISSED_ONLY)"
-$(call stamp,top-cts): STAGE_SETTINGS = $(top_corner_settings) $(top_tree_env)
+top_estimate_env = $(if $(filter $(1),$(TOP_ESTIMATE_RULES_AT)),ESTIMATE_HOOK=$(LAYOUT_ESTIMATE_HOOK))
+$(call stamp,top-cts): $(if $(filter cts,$(TOP_ESTIMATE_RULES_AT)),$(LAYOUT_ESTIMATE_HOOK))
+$(call stamp,top-cts): STAGE_SETTINGS = $(top_corner_settings) $(top_tree_env) $(call top_estimate_env,cts)
 $(TOP_DIR)/7_cts.odb: $(call stamp,top-cts)
 	@echo "layout: top clock tree"
-	@$(top_corner_env) $(top_tree_env) \
+	@$(top_corner_env) $(top_tree_env) $(call top_estimate_env,cts) \
 	  INPUT_DB=$(TOP_DIR)/6_stitch.odb OUTPUT_DB=$@ \
 	  $(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/7_cts.log)
 
@@ -188,11 +199,14 @@ $(TOP_DIR)/7_cts.odb: $(call stamp,top-cts)
 # so that the router can be run again from the global routes.
 $(call stamp,top-grt): flow/top/global_route.tcl flow/top/trunk.tcl flow/top/load_corners.tcl flow/plane/report_stage.tcl \
   $(TOP_DIR)/7_cts.odb $(TOP_PLANE_TIMING)
-$(call stamp,top-grt): STAGE_SETTINGS = $(top_corner_settings) $(TOP_LAYER_ADJUSTMENTS) $(top_tree_env)
+$(call stamp,top-grt): $(if $(filter grt,$(TOP_ESTIMATE_RULES_AT)),$(LAYOUT_ESTIMATE_HOOK))
+$(call stamp,top-grt): STAGE_SETTINGS = $(top_corner_settings) $(TOP_LAYER_ADJUSTMENTS) $(top_tree_env) \
+  $(call top_estimate_env,grt) $(TOP_ROUTE_ALLOWANCE)
 $(TOP_DIR)/8_grt.odb: $(call stamp,top-grt)
 	@mkdir -p $(TOP_DIR)/reports
 	@echo "layout: top global route"
-	@$(top_corner_env) $(top_tree_env) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
+	@$(top_corner_env) $(top_tree_env) $(call top_estimate_env,grt) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
+	  TRUNK_ROUTE_ALLOWANCE="$(TOP_ROUTE_ALLOWANCE)" \
 	  INPUT_DB=$(TOP_DIR)/7_cts.odb OUTPUT_DB=$@ REPORT_DIR=$(TOP_DIR)/reports \
 	  $(call run_layout,flow/top/global_route.tcl,$(TOP_DIR)/8_grt.log)
 

@@ -12,6 +12,11 @@ read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Wire estimates from the kit's extraction rules, where the tools' hook gives them
+if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+  source $::env(ESTIMATE_HOOK)
+}
 source [file join [file dirname [info script]] .. plane report_stage.tcl]
 source [file join [file dirname [info script]] report_clocks.tcl]
 

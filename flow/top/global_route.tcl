@@ -1,6 +1,11 @@
 set_thread_count 4
 
 source [file join [file dirname [info script]] load_corners.tcl]
+
+# Wire estimates from the kit's extraction rules, where the tools' hook gives them
+if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+  source $::env(ESTIMATE_HOOK)
+}
 source [file join [file dirname [info script]] .. plane report_stage.tcl]
 
 # CAPACITY

@@ -96,11 +96,28 @@ proc plane_mean {plane scene} {
   return [expr {[pin_arrival $pin $scene] + [interpolate [dict get $::view_tables $scene] [pin_slew $pin $scene]]}]
 }
 
+# What the detailed routes add to the top's registers' mean against the estimate, at each corner
+# (TRUNK_ROUTE_ALLOWANCE, in ps; none at the clock tree stage). The partitions and line buffers
+# are matched to the registers' mean with it.
+proc route_allowance {scene} {
+  if {![info exists ::env(TRUNK_ROUTE_ALLOWANCE)] || $::env(TRUNK_ROUTE_ALLOWANCE) eq ""} {
+    return 0.0
+  }
+  if {![dict exists $::env(TRUNK_ROUTE_ALLOWANCE) $scene]} {
+    error "TRUNK_ROUTE_ALLOWANCE has no value for $scene"
+  }
+  return [dict get $::env(TRUNK_ROUTE_ALLOWANCE) $scene]
+}
+
+proc register_target {scene} {
+  return [expr {[register_mean $scene] + [route_allowance $scene]}]
+}
+
 # Worst offset of a partition's registers from the top's, over both corners
 proc plane_cost {} {
   set worst 0.0
   foreach scene {slow fast} {
-    set mean [register_mean $scene]
+    set mean [register_target $scene]
     foreach plane $::planes {
       set worst [expr {max($worst, abs([plane_mean $plane $scene] - $mean))}]
     }
@@ -109,13 +126,16 @@ proc plane_cost {} {
 }
 
 proc memory_offset {inst} {
-  return [expr {[pin_arrival [get_pins "[$inst getName]/clk"] fast] - [register_mean fast]}]
+  return [expr {[pin_arrival [get_pins "[$inst getName]/clk"] fast] - [register_target fast]}]
 }
 
 proc report_trunk {title} {
   foreach scene {slow fast} {
-    set mean [register_mean $scene]
+    set mean [register_target $scene]
     set line [format "TRUNK %s, %s: registers %.1f ps" $title $scene $mean]
+    if {[route_allowance $scene] != 0.0} {
+      append line [format " (route allowance %.1f ps included)" [route_allowance $scene]]
+    }
     foreach plane $::planes {
       append line [format ", %s %+.1f" [$plane getName] [expr {[plane_mean $plane $scene] - $mean}]]
     }
