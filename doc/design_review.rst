@@ -437,10 +437,10 @@ no part in it, against release 1.2's power report and the pass schedule.
 Top clock tree (release 1.4)
 ----------------------------
 
-The tree plan (Burst merge engine: architecture plan, section Top clock tree and hold recovery)
-was read by one reviewer against release 1.3's runs, and release 1.3 itself was read from its
-landed runs, scripts and documents. Rows T1 to T5 are the plan's findings, rows L1 to L5 those
-of release 1.3.
+Rows T1 to T5 are the findings on the tree plan (Burst merge engine: architecture plan, section
+Top clock tree and hold recovery), rows L1 to L5 those on release 1.3, as the Design review of
+the architecture plan gives them in its sections Review of the release 1.4 plan and Review of
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -457,15 +457,16 @@ of release 1.3.
      - high
      - The line buffers get a branch of the trunk of their own, and delay cells ahead of each
        gate bring it to 50 ps before the mean at FF, on the placement and again on the routes.
-     - ``TRUNK`` lines of the clock tree and global route logs, and the line buffers' figures
-       in run ``top_19``: -48.1 to -54.3 ps at FF on the routes in all three stability builds.
+     - ``TRUNK`` lines of the clock tree and global route logs; run ``top_20``: -41.8 to
+       -43.2 ps at FF on sign-off's extraction of the routed top.
    * - T2
      - A trunk matched at SS leaves the partitions' registers 20 to 30 ps early at FF.
      - high
-     - The match judges the worst offset over both corners.
-     - The flat check's partition means (``make check-flat``). Open: sign-off puts the
-       partitions +14.7 to +33.3 ps late at SS, within 6.4 ps at FF (pending row
-       ``top_clock_tree:partition_match``, run ``top_19``).
+     - The match judges the worst offset over both corners, on global-route estimates from
+       the extraction rules with an allowance for the detailed routes (run ``top_20``); on the
+       layer values it had left the partitions +14.7 to +33.3 ps late at SS (run ``top_19``).
+     - The flat check's partition means (``make check-flat``): +6.0 to +7.9 ps at SS and -6.3
+       to -4.7 ps at FF in run ``top_20``.
    * - T3
      - Unused spare flops sit in scan chains and need a balanced clock.
      - high
@@ -477,13 +478,15 @@ of release 1.3.
      - medium
      - Absolute bounds on two more builds, one with release 1.2's spare grid and one at
        another density.
-     - Run ``top_19``, section Stability: means within 4.1 ps, hold buffers 310 to 333; the
-       0.65 build's estimated skew of 36.3 ps was not taken to sign-off.
+     - Run ``top_20``, section Stability, all three builds routed and timed by sign-off's
+       clock check: means 417.8 to 421.9 ps, skew 19.1, 26.1 and 29.0 ps, hold buffers 262 to
+       309.
    * - T5
      - The hold-buffer count of release 1.2 was counted at another stage.
      - medium
      - Hold buffers are counted at the clock tree and global route stages together.
-     - The stage logs and ``TREE hold_buffers``: 310 (release 1.2: 598).
+     - The stage logs (``RSZ-0032`` lines) and ``TREE hold_buffers``: 309 in run ``top_20``
+       (release 1.2: 598).
    * - L1
      - The top's tree changed without a cause.
      - high
@@ -501,9 +504,11 @@ of release 1.3.
      - Lane 3 and the overlap control stand far from a spare cluster.
      - medium
      - Open: the line buffers keep spares out of the box around all four, the channel between
-       their columns included.
+       their columns included. Without that box, clusters stood in the channel (lane 3 mean
+       17.3 um), but the placement gave a register tree whose partition match missed 10 ps at
+       SS in sign-off's extraction (+13.3 to +16.2 ps), so the box stays.
      - Distances by region in the spare stage log (lane 3 mean 62.0 um, overlap control 40.2
-       um in run ``top_19``'s base).
+       um in run ``release_06``); the trial in run ``top_20``, section Spare cluster.
    * - L4
      - The substitution case stopped before routing.
      - medium

@@ -813,9 +813,14 @@ buffers for 65 missed ends at global route. The top is placed at a density of 0.
 before), which keeps its logic near its channels and takes the buffers that the global route
 repair puts on nets over the partitions and line buffers from 5,337 to 4,094.
 
-The partitions' match at SS is open: sign-off's extraction puts their registers 14.7 to 33.3 ps
-after the top's at SS (within 6.4 ps at FF), while the layout tool's estimates, on which the
-match is made, read them within 10.5 ps (run ``top_19``).
+At global route the layout tool estimates wires from the kit's extraction rules, and the match
+counts the top's registers' mean plus 10.0 ps at SS and 8.7 ps at FF for what the detailed
+routes add to the register tree (run ``top_20``). With the platform's averaged layer values, the
+estimates had put the partitions 8.0 to 21.3 ps off sign-off, unevenly by arm, and left them
+14.7 to 33.3 ps after the top's registers at SS. Now the flat check reads +6.0 to +7.9 ps at SS
+and -6.3 to -4.7 ps at FF. The partitions' RVT trees and the top's SLVT trees scale differently
+from SS to FF, so the match takes the middle of the two corners. The clock tree stage keeps the
+layer values, with which the tree builder balances the register tree better.
 
 Partition routing
 -----------------

@@ -48,3 +48,5 @@ top_18,merge_plane and merge_engine,0369460,held outline: both levels rebuilt to
 plane_16,merge_plane_reject (substitution case),9b51a79,substitution case through the held route: frozen equiv routing drc and slack at 943 ps and slack at 892 ps; change paths +171.6 / +120.6 ps setup and +20.1 ps hold in sign-off's timer,+23.5 (892 ps) / +66.6 (943 ps),0,+12.5,,0,,,plane_16_substitution_routed.rst
 top_19,merge_engine,b48ebc1,designed top clock tree in four steps on release 1.3's partitions; step 3 kept (named SLVT register trees under a matched trunk; hold repair of missed ends; density 0.70),+18.1 (892 ps global route),0,+6.3,2,,4284 / 4311,25556 / 25879,top_19_designed_clock_tree.rst
 release_05,all eight configurations,b48ebc1,whole sign-off from a clean checkout with the designed top clock tree (PASS; own checks and hand-off pass),+24.4 partition / +49.3 top (892 ps),0,+13.3 / +5.4,0,0,4898 / 4285,32676 / 25556,release_05_clean_checkout.rst
+top_20,merge_engine,5598dfc,trunk matched at global route on estimates from the extraction rules with a route allowance; partitions +6.0 to +7.9 ps (SS) and -6.3 to -4.7 ps (FF) in the flat check; stability builds routed and timed for clocks; lane-3 spare trial not adopted,+70.1 (892 ps) / +121.1 (943 ps),0,+8.6,,,4276.9,25472,top_20_trunk_on_rule_estimates.rst
+release_06,all eight configurations,03b8e9f,whole sign-off from a clean checkout with the trunk matched on rule-based estimates (PASS; own checks and hand-off pass; release runs),+24.4 partition / +70.1 top (892 ps),0,+13.3 / +8.6,0,0,4898 / 4277,32676 / 25496,release_06_clean_checkout.rst
