@@ -92,7 +92,19 @@ Release runs
 clone on the same layouts, two side by side, after the make run had ended. The disk had 45 GB
 free when they started.
 
-RELEASE_RUNS_PLACEHOLDER
+::
+
+   SIGNOFF PASS merge_plane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS merge_plane_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS merge_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS merge_engine_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS merge_plane_reject: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS merge_plane_fast_reject: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS merge_engine_reject: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS merge_engine_fast_reject: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each exited 0. They took 640 to 759 s for the partition's configurations and 1,401 to 1,580 s
+for the top's, from 08:49 to 10:04. The disk had 29 GB free at the end.
 
 CI
 --

@@ -1,5 +1,5 @@
 Trunk matched on estimates from the extraction rules (release 1.4 work)
-=====================================================================
+=======================================================================
 
 Run ``top_19`` left the partitions' registers +14.7 to +33.3 ps after the top's at SS in the
 flat check (within 10 ps asked), because the trunk was matched on global-route estimates that
