@@ -105,7 +105,7 @@ Top-level ports
      - out
      - 5
      -
-     - chain outputs
+     - chain outputs, stitched after layout, 0 in the RTL
 
 Both streams follow the AXI4-Stream rules. A beat is transferred in a cycle in which valid
 and ready are both high, and once ``egress_tvalid`` is high it stays high with the same beat
@@ -234,13 +234,14 @@ overlap-added value at that position, clamped to 0 to 16383, with bits 15:14 zer
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With the egress drained and the ingress supplying a beat in each cycle, a partition takes
-(N + 1) x 256 ``clk_core`` cycles per tile in steady state. A stripe costs three passes (768
+With the egress drained and the ingress supplying a tile beat in each cycle, a partition takes
+(N + 1) x 256 ``clk_core`` cycles per tile in steady state. Each configuration or discarded beat
+that arrives while a stripe is open can add one cycle. A stripe costs three passes (768
 cycles) more than its tiles, for the idle, inverse and wait passes at its end, when the next
 stripe's first beat is in the feed buffer as the wait pass ends. Otherwise a second wait pass
-runs, and the stripe costs at least four passes (1,024 cycles). The blocks of
-tile (t, g) come out while tile (t, g + 1) is received, or during the passes that end the
-stripe.
+runs, and the stripe costs at least four passes (1,024 cycles). The blocks of tile (t, g)
+leave the egress before the last beat of tile (t, g + 1) is accepted at the ingress, or during
+the passes that end the stripe.
 
 
 Partition ports
@@ -396,6 +397,9 @@ cannot move by more than one code. The write pointer is cleared only while the c
 in reset and sees the ISP reset asserted through a synchronizer, and the read pointer only
 while the ISP domain is in reset and sees the core reset asserted.
 
+The table gives each reset alone and both together. Resets that overlap, in any order, act as
+both from the fall of the later one.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
@@ -424,9 +428,11 @@ while the ISP domain is in reset and sees the core reset asserted.
      -
    * - Other domain sees
      - The read side sends the beats already in the FIFO. It sees the core reset through a
-       synchronizer, and once it has seen it for 4 ``clk_isp`` cycles with the FIFO empty, it
-       completes a cut block with filler beats up to and including beat 63 (``tlast``). If no
-       block was in progress it sends nothing.
+       synchronizer, and once it has seen it for 4 ``clk_isp`` cycles, it sends the beats
+       written until then and completes a cut block with filler beats up to and including
+       beat 63 (``tlast``), also when the core reset has ended by then. With the FIFO empty,
+       the first filler beat is offered within 9 ``clk_isp`` cycles of the fall of
+       ``rst_core_n``. If no block was in progress it sends nothing.
      - Nothing at the core ports. The read side empties the FIFO during the reset by moving
        its read pointer one entry per ``clk_isp`` cycle towards the synchronized write
        pointer, so the merged output keeps flowing and the blocks written meanwhile are lost.

@@ -631,11 +631,14 @@ divides by 8, which gives y back.
 The full-scale DC bin is the case that sets the widths. A flat tile at 16383 gives
 X = 131068 at bin 0, and q of about 32766 sits just inside the 16-bit range.
 
-With N identical frames the model returns the windowed tile within 7 LSB (1.4 LSB mean
-absolute error, 1.9 LSB rms, over 60 random tiles at random N and p). Most of it is the
-rounding of the inverse row pass, which the column engine sums over 16 values. Over a stripe
-four tiles add, and the interior of the image comes back within 16 LSB (3 LSB mean absolute
-error).
+With N identical frames the model returns the windowed tile with an error of at most 9 LSB
+over 20,000 random tiles (samples uniform over 0 to 16383, N from 2 to 8 and p from 0 to 11),
+with 1.4 LSB mean absolute error and 1.8 LSB rms; 1.1% of those tiles have an error above
+7 LSB. Most of it is the rounding of the inverse row pass, which the column engine sums over
+16 values. Over a stripe four tiles add, and the interior of the image comes back with an
+error of at most 16 LSB over 300 random smooth stripes of 4 x 3 tiles (2.9 LSB mean absolute
+error). These are the largest errors in those samples, from ``model/unit_gain.py`` at its
+defaults (seed 1), not bounds for every input.
 
 Inverse and merged sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~
