@@ -21,6 +21,17 @@ Outline and pins
   references drawn from release 1.3's build (``tests/cases/outline``).
 
 
+Release commit
+--------------
+
+Take the commit that the README's Status section declares for a release. It carries the
+record run's ``runs/signoff.csv``, so a plain ``make -j 2 signoff`` on a clean checkout of it,
+without flags, signs off all eight configurations with the record check and runs the own
+checks and ``make handoff`` on both revisions; the README names the run that confirmed this.
+Another commit, earlier or later on main, is not that release even when it builds the same
+layouts: if its ``runs/signoff.csv`` holds other figures, its own record check can fail on them.
+
+
 Clocks
 ------
 
