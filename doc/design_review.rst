@@ -520,3 +520,32 @@ release 1.3.
      - low
      - ``make ci`` runs it (``ci-gates``).
      - CI, 432 s in all with the bench.
+
+Release commit (release 1.4)
+----------------------------
+
+Row D1 is the finding of a plain ``make -j 2 signoff`` on a clean checkout of the commit that
+the README first declared for release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The declared commit (03b8e9f) carried the previous release run's ``runs/signoff.csv``,
+       since the record run's was committed a commit later, so a plain ``make signoff`` of it
+       failed the record check on both top configurations and stopped before the reject
+       revisions, the own checks and the hand-offs.
+     - high
+     - Release 1.4 is declared at commit c5d0216, which carries run ``release_06``'s record and
+       builds the same layouts. The README (Building and testing) and the integration notes
+       (Release commit) say that a release is declared at the commit that carries its record
+       run's ``runs/signoff.csv`` and is confirmed by a plain ``make signoff`` of it.
+     - Run ``release_07``: plain ``make -j 2 signoff`` of a clean checkout of c5d0216, SIGNOFF
+       PASS on all eight configurations with the record check, own checks and hand-offs
+       passing on both revisions.

@@ -50,3 +50,4 @@ top_19,merge_engine,b48ebc1,designed top clock tree in four steps on release 1.3
 release_05,all eight configurations,b48ebc1,whole sign-off from a clean checkout with the designed top clock tree (PASS; own checks and hand-off pass),+24.4 partition / +49.3 top (892 ps),0,+13.3 / +5.4,0,0,4898 / 4285,32676 / 25556,release_05_clean_checkout.rst
 top_20,merge_engine,5598dfc,trunk matched at global route on estimates from the extraction rules with a route allowance; partitions +6.0 to +7.9 ps (SS) and -6.3 to -4.7 ps (FF) in the flat check; stability builds routed and timed for clocks; lane-3 spare trial not adopted,+70.1 (892 ps) / +121.1 (943 ps),0,+8.6,,,4276.9,25472,top_20_trunk_on_rule_estimates.rst
 release_06,all eight configurations,03b8e9f,whole sign-off from a clean checkout with the trunk matched on rule-based estimates (PASS; own checks and hand-off pass; release runs),+24.4 partition / +70.1 top (892 ps),0,+13.3 / +8.6,0,0,4898 / 4277,32676 / 25496,release_06_clean_checkout.rst
+release_07,all eight configurations,c5d0216,plain make signoff of a clean checkout of the declared commit with release_06's record (PASS with the record check; own checks and hand-off pass),+24.4 partition / +70.1 top (892 ps),0,+13.3 / +8.6,0,0,4898 / 4277,32676 / 25496,release_07_confirming_run.rst
